@@ -41,6 +41,10 @@ bsm_top_TOP_LAYER  := TopMetal1
 bsm_top_SCAN       := core_clk 16 4 tck 20 1
 bsm_top_DENSITY    := 0.60
 
+# Stages after the floorplan read the partition's timing views as well.
+bsm_carrier_VIEWS :=
+bsm_top_VIEWS     := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ABSTRACT)/bsm_carrier_$(corner).lib)
+
 LEVELS := bsm_carrier bsm_top
 MODES  := func bist shift capture
 
@@ -88,13 +92,13 @@ $$($(1)_DIR)/3_scan.stamp: $$($(1)_DIR)/2_floorplan.odb flow/scan_replace.tcl $$
 	$$(call stamp,$$($(1)_SETTINGS))
 $$($(1)_DIR)/4_grid.stamp: $$($(1)_DIR)/3_scan.odb flow/$(1)/grid.tcl $$($(1)_OPENROAD) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/5_global_place.stamp: $$($(1)_DIR)/4_grid.odb flow/global_place.tcl $$($(1)_OPENROAD) FORCE
+$$($(1)_DIR)/5_global_place.stamp: $$($(1)_DIR)/4_grid.odb flow/global_place.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb flow/scan_stitch.tcl $$($(1)_OPENROAD) FORCE
+$$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb flow/scan_stitch.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/7_detail_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb flow/detail_place.tcl $$($(1)_OPENROAD) FORCE
+$$($(1)_DIR)/7_detail_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb flow/detail_place.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/timing.stamp: $$($(1)_DIR)/7_detail_place.odb flow/timing_report.tcl $$($(1)_OPENROAD) FORCE
+$$($(1)_DIR)/timing.stamp: $$($(1)_DIR)/7_detail_place.odb flow/timing_report.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SETTINGS) $(MODES))
 
 $$($(1)_DIR)/2_floorplan.odb:     SCRIPT := flow/$(1)/floorplan.tcl
@@ -143,68 +147,90 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ---------------------------------------------------------------------------
-# Partition clock tree, routing and GDS
+# Clock tree, routing and GDS of each level
 # ---------------------------------------------------------------------------
-CARRIER          := $(bsm_carrier_DIR)
-CARRIER_OPENROAD := flow/corners.tcl flow/corner_report.tcl $(bsm_carrier_OPENROAD)
-PLATFORM         := $(FLOW_HOME)/platforms/ihp-sg13g2
+# The top's spare cells go on a grid over its rows alone. The partition's
+# tree is the tree builder's own. The top's trunk and H-tree
+# are placed by its own script, which balances its registers against the
+# partition's insertion written beside the abstract.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-$(CARRIER)/8_spare_cells.stamp: $(CARRIER)/7_detail_place.odb flow/spare_cells.tcl $(bsm_carrier_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
-$(CARRIER)/9_clock_tree.stamp: $(CARRIER)/8_spare_cells.odb flow/clock_tree.tcl $(CARRIER_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
-$(CARRIER)/10_global_route.stamp: $(CARRIER)/9_clock_tree.odb flow/global_route.tcl $(CARRIER_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
-$(CARRIER)/11_detail_route.stamp: $(CARRIER)/10_global_route.odb flow/detail_route.tcl $(CARRIER_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
-$(CARRIER)/12_antenna.stamp: $(CARRIER)/11_detail_route.odb flow/antenna.tcl $(CARRIER_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
-$(CARRIER)/final.stamp: $(CARRIER)/12_antenna.odb flow/final.tcl $(CARRIER_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
+bsm_carrier_SPARE_SCRIPT := flow/spare_cells.tcl
+bsm_carrier_CTS_SCRIPT := flow/clock_tree.tcl
+bsm_carrier_CTS_INPUTS :=
+bsm_carrier_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_carrier_MACRO_LEFS)
+bsm_carrier_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+bsm_carrier_GDS_EMPTY  := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(CARRIER)/8_spare_cells.odb:   SCRIPT := flow/spare_cells.tcl
-$(CARRIER)/9_clock_tree.odb:    SCRIPT := flow/clock_tree.tcl
-$(CARRIER)/10_global_route.odb: SCRIPT := flow/global_route.tcl
-$(CARRIER)/11_detail_route.odb: SCRIPT := flow/detail_route.tcl
-$(CARRIER)/12_antenna.odb:      SCRIPT := flow/antenna.tcl
-$(CARRIER)/final.odb:           SCRIPT := flow/final.tcl
-$(CARRIER)/final.def $(CARRIER)/final.v $(CARRIER)/final.spef $(CARRIER)/final.sdc: $(CARRIER)/final.odb
+bsm_top_SPARE_SCRIPT := flow/bsm_top/spare_cells.tcl
+bsm_top_CTS_SCRIPT := flow/bsm_top/clock_tree.tcl
+bsm_top_CTS_INPUTS := $(ABSTRACT)/bsm_carrier_slow_1p08V_125C.insertion
+bsm_top_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_top_MACRO_LEFS)
+bsm_top_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+                      $(BUILD)/bsm_carrier/final.gds
+bsm_top_GDS_EMPTY  := RM_IHPSG13_(1P|2P)_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+define backend_rules
+$(1)_BACKEND := flow/corners.tcl flow/corner_report.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS)
+
+$$($(1)_DIR)/8_spare_cells.stamp: $$($(1)_DIR)/7_detail_place.odb $$($(1)_SPARE_SCRIPT) $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
+	$$(call stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/9_clock_tree.stamp: $$($(1)_DIR)/8_spare_cells.odb $$($(1)_CTS_SCRIPT) $$($(1)_BACKEND) $$($(1)_CTS_INPUTS) FORCE
+	$$(call stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/10_global_route.stamp: $$($(1)_DIR)/9_clock_tree.odb flow/global_route.tcl $$($(1)_BACKEND) FORCE
+	$$(call stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/11_detail_route.stamp: $$($(1)_DIR)/10_global_route.odb flow/detail_route.tcl $$($(1)_BACKEND) FORCE
+	$$(call stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/12_antenna.stamp: $$($(1)_DIR)/11_detail_route.odb flow/antenna.tcl $$($(1)_BACKEND) FORCE
+	$$(call stamp,$$($(1)_SETTINGS))
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/12_antenna.odb flow/final.tcl $$($(1)_BACKEND) FORCE
+	$$(call stamp,$$($(1)_SETTINGS))
+
+$$($(1)_DIR)/8_spare_cells.odb:   SCRIPT := $$($(1)_SPARE_SCRIPT)
+$$($(1)_DIR)/9_clock_tree.odb:    SCRIPT := $$($(1)_CTS_SCRIPT)
+$$($(1)_DIR)/10_global_route.odb: SCRIPT := flow/global_route.tcl
+$$($(1)_DIR)/11_detail_route.odb: SCRIPT := flow/detail_route.tcl
+$$($(1)_DIR)/12_antenna.odb:      SCRIPT := flow/antenna.tcl
+$$($(1)_DIR)/final.odb:           SCRIPT := flow/final.tcl
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.sdc: $$($(1)_DIR)/final.odb
 
 # GDS
-# The DEF is streamed with the platform's layer map, and the cells and SRAMs
-# are taken from their GDS. The technology file names its LEFs relative to
-# the DEF's folder: streamed from elsewhere, the GDS would lose its vias.
-CARRIER_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_carrier_MACRO_LEFS)
-CARRIER_GDS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
-
-$(CARRIER)/gds.stamp: $(CARRIER)/final.def $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $(CARRIER_LEFS) $(CARRIER_GDS) FORCE
-	$(call stamp,)
-$(CARRIER)/final.gds: $(CARRIER)/gds.stamp
-	@echo "bsm_carrier: GDS"
+# The DEF is streamed with the platform's layer map, and the cells and
+# macros are taken from their GDS. The technology file names its LEFs
+# relative to the DEF's folder: streamed from elsewhere, the GDS would lose
+# its vias.
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/final.def $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $$($(1)_LEFS) $$($(1)_GDS) FORCE
+	$$(call stamp,)
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.stamp
+	@echo "$(1): GDS"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
-	    --output $(CARRIER)/klayout.lyt --lef-files $(CARRIER_LEFS) --reference-dir $(CARRIER) \
+	    --output $$($(1)_DIR)/klayout.lyt --lef-files $$($(1)_LEFS) --reference-dir $$($(1)_DIR) \
 	    --map-files $(PLATFORM)/sg13g2.map
-	@GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	    klayout -zz -rd design_name=bsm_carrier -rd in_def=$(CARRIER)/final.def -rd in_files="$(CARRIER_GDS)" \
-	    -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(CARRIER)/klayout.lyt \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(CARRIER)/gds.log 2>&1 || { tail -30 $(CARRIER)/gds.log; exit 1; }
+	@GDS_ALLOW_EMPTY='$$($(1)_GDS_EMPTY)' \
+	    klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/final.def -rd in_files="$$($(1)_GDS)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$$($(1)_DIR)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/gds.log 2>&1 || { tail -30 $$($(1)_DIR)/gds.log; exit 1; }
 
 # Layout picture
-$(CARRIER)/reports/layout.png: $(CARRIER)/final.gds flow/layout_picture.py
-	@echo "bsm_carrier: layout picture"
-	@klayout -zz -rd gds=$< -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$@ \
-	    -r flow/layout_picture.py > $(CARRIER)/layout_picture.log 2>&1 || { tail -30 $(CARRIER)/layout_picture.log; exit 1; }
+$$($(1)_DIR)/reports/layout.png: $$($(1)_DIR)/final.gds flow/layout_picture.py
+	@echo "$(1): layout picture"
+	@klayout -zz -rd gds=$$< -rd layers=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$$@ \
+	    -r flow/layout_picture.py > $$($(1)_DIR)/layout_picture.log 2>&1 || { tail -30 $$($(1)_DIR)/layout_picture.log; exit 1; }
 
-.PHONY: carrier-spares carrier-cts carrier-grt carrier-route carrier-antenna carrier-final carrier-gds \
-        carrier-picture
-carrier-spares:  $(CARRIER)/8_spare_cells.odb
-carrier-cts:     $(CARRIER)/9_clock_tree.odb
-carrier-grt:     $(CARRIER)/10_global_route.odb
-carrier-route:   $(CARRIER)/11_detail_route.odb
-carrier-antenna: $(CARRIER)/12_antenna.odb
-carrier-final:   $(CARRIER)/final.odb
-carrier-gds:     $(CARRIER)/final.gds
-carrier-picture: $(CARRIER)/reports/layout.png
+.PHONY: $$($(1)_SHORT)-spares $$($(1)_SHORT)-cts $$($(1)_SHORT)-grt $$($(1)_SHORT)-route \
+        $$($(1)_SHORT)-antenna $$($(1)_SHORT)-final $$($(1)_SHORT)-gds $$($(1)_SHORT)-picture
+$$($(1)_SHORT)-spares:  $$($(1)_DIR)/8_spare_cells.odb
+$$($(1)_SHORT)-cts:     $$($(1)_DIR)/9_clock_tree.odb
+$$($(1)_SHORT)-grt:     $$($(1)_DIR)/10_global_route.odb
+$$($(1)_SHORT)-route:   $$($(1)_DIR)/11_detail_route.odb
+$$($(1)_SHORT)-antenna: $$($(1)_DIR)/12_antenna.odb
+$$($(1)_SHORT)-final:   $$($(1)_DIR)/final.odb
+$$($(1)_SHORT)-gds:     $$($(1)_DIR)/final.gds
+$$($(1)_SHORT)-picture: $$($(1)_DIR)/reports/layout.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+CARRIER := $(bsm_carrier_DIR)
 
 # ---------------------------------------------------------------------------
 # Partition abstract
@@ -218,7 +244,8 @@ CARRIER_ABSTRACT ?= final
 
 $(ABSTRACT)/abstract.stamp: $(CARRIER)/$(CARRIER_ABSTRACT).odb flow/abstract.tcl $(bsm_carrier_OPENROAD) FORCE
 	$(call stamp,$(bsm_carrier_SETTINGS) ABSTRACT_SOURCE=$(CARRIER_ABSTRACT))
-$(ABSTRACT)/bsm_carrier.lef $(ABSTRACT)/bsm_carrier_slow_1p08V_125C.lib &: $(ABSTRACT)/abstract.stamp
+$(ABSTRACT)/bsm_carrier.lef $(bsm_top_VIEWS) $(ABSTRACT)/bsm_carrier_slow_1p08V_125C.insertion &: \
+        $(ABSTRACT)/abstract.stamp
 	@echo "bsm_carrier: abstract of $(CARRIER_ABSTRACT)"
 	@for corner in $(CORNERS); do \
 	    $(bsm_carrier_ENV) ABSTRACT_SOURCE=$(CARRIER_ABSTRACT) CORNER=$$corner $(OPENROAD) flow/abstract.tcl \
@@ -252,3 +279,4 @@ check-floorplan-bad: $(bsm_carrier_DIR)/7_detail_place.odb
 ci-flow: carrier-check check-floorplan-bad early
 
 -include mk/verify.mk
+-include mk/scan.mk mk/flat.mk mk/physical.mk mk/signoff.mk

@@ -22,6 +22,16 @@ if {$::env(ABSTRACT_SOURCE) eq "final"} {
 }
 write_timing_model -library_name bsm_carrier_$corner -cell_name bsm_carrier $abstract/bsm_carrier_$corner.lib
 
+# Clock insertion
+# The top clocks its own registers as late as the partition's, so the mean
+# latency of the partition's registers from its clock pin goes beside the
+# view. It is zero for a partition without a tree.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built [expr {$::env(ABSTRACT_SOURCE) eq "final"}]
+set output [open $abstract/bsm_carrier_$corner.insertion w]
+puts $output [format %.4f [expr {$::clock_tree_built ? [mean_clock_arrival core_clk] : 0.0}]]
+close $output
+
 # ---------------------------------------------------------------------------
 # LEF, with the slow view
 # ---------------------------------------------------------------------------

@@ -29,6 +29,11 @@ set fill_rules {
     Metal5     67  {5.0 3.0 2.0 1.0}                       0.60     0.60
     TopMetal1 126  {10.0 5.0}                              3.00     3.00
 }
+# The top owns TopMetal2, whose fill follows TopMetal1's rules (TM2Fil.a,
+# TM2Fil.b).
+if {$level eq "bsm_top"} {
+    lappend fill_rules TopMetal2 134 {10.0 5.0} 3.00 3.00
+}
 set layers {}
 foreach {layer number sizes to_fill to_wires} $fill_rules {
     set sizes [join $sizes ", "]
@@ -41,9 +46,13 @@ close $rules
 density_fill -rules $build_dir/metal_fill.json
 
 # The feed-through columns stay clear for the top's TopMetal1 straps.
-set columns [lmap column [split [[odb::dbStringProperty_find $block feedthrough_columns] getValue] ,] {
-    lmap x $column {expr {round($x * $dbu)}}
-}]
+set columns {}
+set property [odb::dbStringProperty_find $block feedthrough_columns]
+if {$property ne "NULL"} {
+    set columns [lmap column [split [$property getValue] ,] {
+        lmap x $column {expr {round($x * $dbu)}}
+    }]
+}
 set removed 0
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] ne "TopMetal1"} continue

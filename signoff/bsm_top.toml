@@ -29,6 +29,15 @@ gds  = "build/bsm_carrier/final.gds"
 lib  = { slow = "build/bsm_carrier/abstract/bsm_carrier_slow_1p08V_125C.lib", typical = "build/bsm_carrier/abstract/bsm_carrier_typ_1p20V_25C.lib", fast = "build/bsm_carrier/abstract/bsm_carrier_fast_1p32V_m40C.lib" }
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The block is fed only at the five TopMetal2 taps of each rail on the north
+# collector, the centres of its supply pins (flow/bsm_top/grid.tcl).
+[power]
+sources.VDD = [["TopMetal2", 250.488, 1155.84], ["TopMetal2", 1252.440, 1155.84], ["TopMetal2", 2254.392, 1155.84], ["TopMetal2", 3256.344, 1155.84], ["TopMetal2", 4258.296, 1155.84]]
+sources.VSS = [["TopMetal2", 500.976, 1199.84], ["TopMetal2", 1502.928, 1199.84], ["TopMetal2", 2504.880, 1199.84], ["TopMetal2", 3506.832, 1199.84], ["TopMetal2", 4508.784, 1199.84]]
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

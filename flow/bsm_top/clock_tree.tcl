@@ -1,0 +1,504 @@
+# ---------------------------------------------------------------------------
+# clock_tree.tcl : bsm_top clock trunk, H-tree and register trees
+# ---------------------------------------------------------------------------
+source flow/corners.tcl
+read_db $build_dir/8_spare_cells.odb
+source flow/settings.tcl
+source flow/constraints.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc center {box} {
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+# The H-tree runs along the middle of the band between the partition row
+# and the SRAM row. Its four leaves stand below the partitions' clock pins.
+set partitions [lmap name {u_carrier0 u_carrier1 u_carrier2 u_carrier3} {$block findInst $name}]
+set srams      [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] && $inst ni $partitions ? $inst : [continue]}
+}]
+set partition_pins [lmap partition $partitions {$partition findITerm core_clk}]
+set leaf_x         [lmap pin $partition_pins {lindex [center [$pin getBBox]] 0}]
+set partition_low  [microns [tcl::mathfunc::min {*}[lmap partition $partitions {[$partition getBBox] yMin}]]]
+set sram_high      [microns [tcl::mathfunc::max {*}[lmap sram $srams {[$sram getBBox] yMax}]]]
+set band_y         [expr {($partition_low + $sram_high) / 2}]
+
+set clock_port [$block findBTerm core_clk]
+lassign [center [$clock_port getBBox]] port_x port_y
+set core     [$block getCoreArea]
+set core_lly [microns [$core yMin]]
+
+# ---------------------------------------------------------------------------
+# Sinks
+# ---------------------------------------------------------------------------
+# A port buffer on the clock input is kept as the trunk's first stage.
+set root_net [$clock_port getNet]
+set sinks    [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $sinks] == 1 && [[[lindex $sinks 0] getInst] getMaster] ne "" &&
+        [string match sg13g2_buf_* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    set port_buffer [[lindex $sinks 0] getInst]
+    $port_buffer setLocation [expr {round($port_x * $dbu)}] [expr {round(($core_lly + 1.0) * $dbu)}]
+    $port_buffer setPlacementStatus PLACED
+    set root_net [[$port_buffer findITerm X] getNet]
+    set sinks    [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+foreach iterm $sinks {
+    $iterm disconnect
+}
+
+# ---------------------------------------------------------------------------
+# Buffers
+# ---------------------------------------------------------------------------
+# Trunk and H-tree buffers are placed by hand on the tree's line and kept
+# from repair. Stages stand at most 700 um apart: at the slow corner a
+# stage costs about 0.18 ns whatever its wire, and 300 um stages took the
+# partition pins 3.5 ns from the corner pin.
+set spacing   700.0
+set trunk_buf [$db findMaster sg13g2_buf_16]
+set trunk     {}
+
+proc add_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst  [odb::dbInst_create $block $master $name]
+    set net   [odb::dbNet_create $block ${name}_clk]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    set width [$master getWidth]
+    $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk $inst
+    return $net
+}
+
+# Stages evenly spaced on a path of straight legs, the last at its end
+proc add_path {prefix points input} {
+    set length 0.0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set stages [expr {max(1, int(ceil($length / $::spacing)))}]
+    set step   [expr {$length / $stages}]
+    set net    $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$stage * $step}]
+        foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+            set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            if {$distance <= $leg + 1e-6} break
+            set distance [expr {$distance - $leg}]
+        }
+        set share [expr {$leg > 0 ? $distance / $leg : 0.0}]
+        set x [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}]
+        set y [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]
+        set net [add_buffer ${prefix}_$stage $::trunk_buf $x $y $net]
+    }
+    return $net
+}
+
+# Trunk from the corner pin north to the band, then east to the centre
+set center_x   [expr {([lindex $leaf_x 1] + [lindex $leaf_x 2]) / 2}]
+set center_net [add_path clock_trunk [list [list $port_x $core_lly] [list $port_x $band_y] [list $center_x $band_y]] $root_net]
+
+# H-tree: centre to the two halves, each half to its two leaves
+set leaf_nets {}
+foreach side {west east} pair {{0 1} {2 3}} {
+    set half_x   [expr {([lindex $leaf_x [lindex $pair 0]] + [lindex $leaf_x [lindex $pair 1]]) / 2}]
+    set half_net [add_path clock_h1_$side [list [list $center_x $band_y] [list $half_x $band_y]] $center_net]
+    foreach carrier $pair {
+        lappend leaf_nets [add_path clock_h2_$carrier \
+            [list [list $half_x $band_y] [list [lindex $leaf_x $carrier] $band_y]] $half_net]
+    }
+}
+
+# Leaves: one buffer to each partition's pin, and one to the tap of the
+# top's registers around it
+set tap_nets {}
+foreach carrier {0 1 2 3} leaf $leaf_nets pin $partition_pins x $leaf_x {
+    set net [add_buffer clock_partition_$carrier $trunk_buf $x [expr {$partition_low - 15.0}] $leaf]
+    $pin connect $net
+    lappend tap_nets [add_buffer clock_tap_$carrier [$db findMaster sg13g2_buf_8] [expr {$x + 8.0}] $band_y $leaf]
+}
+
+# The top's sinks join the tap of the nearest leaf. An SRAM sits among its
+# interface registers, so it joins the same tap.
+proc nearest_leaf {inst} {
+    set x [lindex [center [$inst getBBox]] 0]
+    set nearest 0
+    foreach carrier {1 2 3} {
+        if {abs($x - [lindex $::leaf_x $carrier]) < abs($x - [lindex $::leaf_x $nearest])} {
+            set nearest $carrier
+        }
+    }
+    return $nearest
+}
+
+set groups {}
+foreach iterm $sinks {
+    if {[$iterm getInst] in $partitions} continue
+    set nearest [nearest_leaf [$iterm getInst]]
+    $iterm connect [lindex $tap_nets $nearest]
+    dict incr groups $nearest
+}
+foreach carrier {0 1 2 3} {
+    puts [format "tap %d: %d sinks" $carrier [dict get $groups $carrier]]
+}
+
+# A clock gate whose registers spread over several taps' regions is cloned,
+# one copy a region, each on its region's tap and placed among its
+# registers. A gated branch millimetres long would otherwise come out up to
+# 2 ns later than the registers beside it.
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ni $tap_nets} continue
+    set gated   [[$gate findITerm GCLK] getNet]
+    set regions {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict lappend regions [nearest_leaf [$iterm getInst]] $iterm
+        }
+    }
+    set largest [lindex [lsort -integer -decreasing -stride 2 -index 0 \
+        [concat {*}[dict values [dict map {region pins} $regions {list [llength $pins] $region}]]]] 1]
+    dict for {region pins} $regions {
+        if {$region == $largest} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region_$region]
+            foreach pin [$gate getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] ne "CLK"} {
+                    [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+                }
+            }
+            set net [odb::dbNet_create $block [$gated getName]_region_$region]
+            [$copy findITerm GCLK] connect $net
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $net
+            }
+            incr clones
+        }
+        set xs [lmap pin $pins {lindex [center [[$pin getInst] getBBox]] 0}]
+        set ys [lmap pin $pins {lindex [center [[$pin getInst] getBBox]] 1}]
+        $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] * $dbu)}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] * $dbu)}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect [lindex $tap_nets $region]
+    }
+}
+puts "clock gates: $clones copies for other regions"
+if {[llength [$root_net getITerms]] != 1} {
+    error "the clock root net keeps [llength [$root_net getITerms]] pins"
+}
+
+foreach inst $::trunk {
+    $inst setDoNotTouch 1
+}
+detailed_placement
+foreach inst $::trunk {
+    $inst setPlacementStatus FIRM
+}
+
+# Trunk and H-tree wires get double width and spacing
+create_ndr -name clock_trunk \
+    -width   {Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 3.28} \
+    -spacing {Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28}
+foreach inst $::trunk {
+    if {[string match clock_tap_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    $net setDoNotTouch 1
+}
+
+# ---------------------------------------------------------------------------
+# Register trees
+# ---------------------------------------------------------------------------
+# The tree builder works below the taps only, and on the gated nets behind
+# the clock gates, which it would leave unbuffered otherwise. The JTAG clock
+# gets a tree of its own.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set tck_net [[[$block findBTerm tck] getNet] getName]
+set tck_sinks [[[$block findBTerm tck] getNet] getITerms]
+if {[llength $tck_sinks] == 1 && [string match sg13g2_buf_* [[[[lindex $tck_sinks 0] getInst] getMaster] getName]]} {
+    set tck_net [[[[lindex $tck_sinks 0] getInst] findITerm X] getNet]
+    set tck_net [$tck_net getName]
+}
+
+estimate_parasitics -placement
+# The names go in as one plain string: the builder splits it at spaces, and
+# a Tcl list would brace the escaped names of generated nets. The gated nets
+# come first, so that their trees' insertion is known when the taps' trees
+# are balanced.
+clock_tree_synthesis -clk_nets [join [concat $gated_nets [lmap net $tap_nets {$net getName}] $tck_net]] \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -apply_ndr none
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Balance
+# ---------------------------------------------------------------------------
+# The partitions' registers sit the partition's own insertion behind their
+# pins. Delays are judged at the slow corner.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set insertion_file [file join [file dirname [lindex [lsearch -all -inline $::env(MACRO_LIBS) *bsm_carrier_*] 0]] \
+    bsm_carrier_slow_1p08V_125C.insertion]
+set partition_insertion [string trim [read [open $insertion_file]]]
+puts [format "partition insertion %.3f ns (slow)" $partition_insertion]
+
+proc latency {name} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin $name"
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times core_clk slow]} {
+        error "no clock arrival at $name: $times"
+    }
+    expr {1e9 * [dict get $times core_clk slow]}
+}
+
+# Registers below a tap in groups that can be delayed as one: the registers
+# behind each clock gate that hangs on the tap's tree, and those on each of
+# the tree's own leaf nets. Each group is keyed by the instance and pin that
+# a delay goes ahead of. SRAMs are left out, as in the sign-off's latency
+# measure.
+proc is_gate {inst} {
+    string match sg13g2_*lgcp* [[$inst getMaster] getName]
+}
+
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]] || [is_gate $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[registers_below [$output getNet]]
+                }
+            }
+        } else {
+            lappend found [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $found
+}
+
+proc tap_groups {net} {
+    set groups {}
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[is_gate $inst]} {
+            dict set groups [list $inst CLK] [registers_below [[$inst findITerm GCLK] getNet]]
+        } elseif {[regexp {^sg13g2_(buf|inv)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+            if {$output ne "NULL"} {
+                set groups [dict merge $groups [tap_groups $output]]
+            }
+        } else {
+            dict lappend groups [list $driver A] [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    return $groups
+}
+
+proc register_latency {name} {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set edge   [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+        return ""
+    }
+    expr {1e9 * [dict get [::clock_arrival::at_vertex $vertex $edge] core_clk slow]}
+}
+
+# {key {mean registers}} for every group below every tap
+proc group_means {} {
+    sta::worst_slack_cmd max
+    set block [ord::get_db_block]
+    set means {}
+    foreach carrier {0 1 2 3} {
+        dict for {key names} [tap_groups [[[$block findInst clock_tap_$carrier] findITerm X] getNet]] {
+            set times [lmap name $names {
+                set time [register_latency $name]
+                expr {$time eq "" ? [continue] : $time}
+            }]
+            if {[llength $times]} {
+                dict set means [linsert $key end $carrier] \
+                    [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [llength $times]]
+            }
+        }
+    }
+    return $means
+}
+
+proc weighted_mean {means {carrier ""}} {
+    set sum   0.0
+    set count 0
+    dict for {key entry} $means {
+        if {$carrier ne "" && [lindex $key 2] != $carrier} continue
+        lassign $entry time registers
+        set sum   [expr {$sum + $time * $registers}]
+        incr count $registers
+    }
+    expr {$sum / $count}
+}
+
+# Buffers ahead of a pin, placed beside its instance. The trunk's own nets
+# and buffers are dont_touch, which odb enforces on every connection, so it
+# is lifted for the edit.
+proc delay_ahead {inst pin_name stages master prefix} {
+    set pin   [$inst findITerm $pin_name]
+    set net   [$pin getNet]
+    set first $net
+    set held  [list [$inst isDoNotTouch] [$first isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $first setDoNotTouch 0
+    lassign [center [$inst getBBox]] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [add_buffer ${prefix}_$stage [[ord::get_db] findMaster $master] [expr {$x - 2.0}] $y $net]
+    }
+    $pin disconnect
+    $pin connect $net
+    $inst setDoNotTouch [lindex $held 0]
+    $first setDoNotTouch [lindex $held 1]
+}
+
+proc report_groups {title} {
+    set means [group_means]
+    set times [lmap entry [dict values $means] {lindex $entry 0}]
+    puts [format "%s: %d groups, %.3f to %.3f ns, mean %.3f ns (slow)" $title [dict size $means] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [weighted_mean $means]]
+    return $means
+}
+
+# The gates whose registers come out latest hang a few levels down their
+# tap's tree. Up to six of them, those more than 0.15 ns behind their tap's
+# mean, move onto the tap net itself, within the fanout limit of 8.
+estimate_parasitics -placement
+set means [report_groups "after the tree"]
+set advanced 0
+foreach carrier {0 1 2 3} {
+    set tap_net [[[$block findInst clock_tap_$carrier] findITerm X] getNet]
+    set limit   [weighted_mean $means $carrier]
+    set late    [lsort -real -decreasing -index 1 [lmap {key entry} $means {
+        expr {[lindex $key 2] == $carrier && [lindex $key 1] eq "CLK" && [lindex $entry 0] > $limit + 0.15
+              ? [list [lindex $key 0] [lindex $entry 0]] : [continue]}
+    }]]
+    foreach item [lrange $late 0 5] {
+        set pin [[lindex $item 0] findITerm CLK]
+        $pin disconnect
+        $pin connect $tap_net
+        incr advanced
+    }
+}
+puts "balance: $advanced clock gates moved onto their tap nets"
+
+# Every other group is delayed to the latest one, across all taps, by
+# buffers of about 0.12 ns ahead of its gate or leaf driver: first short of
+# the target, then by the rest once measured.
+set stage  0.12
+set target 0.0
+set delays 0
+foreach pass {floor round} {
+    estimate_parasitics -placement
+    set means [report_groups "before pass $pass"]
+    if {$pass eq "floor"} {
+        set target [tcl::mathfunc::max {*}[lmap entry [dict values $means] {lindex $entry 0}]]
+    }
+    dict for {key entry} $means {
+        lassign $key inst pin carrier
+        set stages [expr {($target - [lindex $entry 0]) / $stage}]
+        set stages [expr {int($pass eq "floor" ? floor($stages) : round($stages))}]
+        if {$stages < 1} continue
+        delay_ahead $inst $pin $stages sg13g2_buf_2 clock_level_${pass}_$delays
+        incr delays $stages
+    }
+    detailed_placement
+}
+estimate_parasitics -placement
+report_groups "leveled to [format %.3f $target] ns with $delays stages"
+
+# The partitions' pins, or the taps if the partitions come out later, are
+# then delayed until the two means agree within half a stage.
+set added 0
+for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set means [group_means]
+    set moved 0
+    foreach carrier {0 1 2 3} pin $partition_pins {
+        set partition_mean [expr {[latency [[$pin getInst] getName]/core_clk] + $partition_insertion}]
+        set top_mean       [weighted_mean $means $carrier]
+        if {$partition_mean - $top_mean >= $stage / 2} {
+            delay_ahead [$block findInst clock_tap_$carrier] A 1 sg13g2_buf_4 clock_delay_${carrier}_$round
+        } elseif {$top_mean - $partition_mean >= $stage / 2} {
+            delay_ahead [$block findInst clock_partition_$carrier] A 1 sg13g2_buf_4 clock_delay_${carrier}_$round
+        } else {
+            continue
+        }
+        incr moved
+        incr added
+    }
+    if {!$moved} break
+    detailed_placement
+}
+estimate_parasitics -placement
+set means [group_means]
+foreach carrier {0 1 2 3} pin $partition_pins {
+    set at_pin [latency [[$pin getInst] getName]/core_clk]
+    puts [format "leaf %d: partition pin %.3f ns, partition registers %.3f ns, top registers %.3f ns (slow)" \
+        $carrier $at_pin [expr {$at_pin + $partition_insertion}] [weighted_mean $means $carrier]]
+}
+puts "balance: $added delay stages ahead of the taps and partition pins"
+foreach inst $::trunk {
+    $inst setDoNotTouch 1
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+source flow/constraints.tcl
+estimate_parasitics -placement
+source flow/corner_report.tcl
+
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_design_area
+source flow/corner_report.tcl
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/9_clock_tree.odb
