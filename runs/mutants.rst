@@ -42,3 +42,15 @@ and CTRL writes right after reset, six of them with ``test_mode`` = 1, and saw
 no difference at any port. The mutant shows only with ``scan_en`` = 1, through
 the clock gates' test enables, which is scan shift, where the specification
 gives no port values.
+
+The whole sign-off run of the routed partition at commit 89682da drew a
+different set, in which a second carrier mutant survived: ``bist_read`` of the
+second FIFO SRAM stuck at 1, so that ``A_BIST_REN`` is high during the
+BIST's write cycles too. The kit's behavioural model then performs the write
+and passes the written word through to ``A_DOUT`` (write-through), and the
+BIST controller compares ``A_DOUT`` only in its read cycles, each of which
+drives ``A_BIST_WEN`` low and so reads the same word as the design. The
+functional side ignores ``A_DOUT`` while BIST runs. No port differs under the
+kit's model, so the mutant is listed here without a new test. On silicon the
+write-through draws read power in the BIST's write cycles, which no bench
+measures.
