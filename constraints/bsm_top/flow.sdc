@@ -24,6 +24,12 @@ set_clock_uncertainty -hold  0.05 [get_clocks tck]
 source constraints/bsm_top/environment.sdc
 source constraints/bsm_top/interface.sdc
 
+# scan_en and test_mode change only between shift and capture, with the
+# tester's dead cycles, and no sign-off mode times a change of either. Their
+# setup at speed across the die is left out here, so that repair does not
+# chase it, while their hold is still repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+
 # ---------------------------------------------------------------------------
 # Crossings between core_clk and tck
 # ---------------------------------------------------------------------------
@@ -44,9 +50,11 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 # alone. Their spread is bounded instead of being timed against a clock:
 # rst_n crosses the die to the partitions, whose own bound from their pin is
 # 5 ns, and trst_n stays beside the TAP. The zero input delays only give the
-# ports a reference.
-set_input_delay 0.0 {*}$core_outside [get_ports rst_n]
-set_input_delay 0.0 {*}$jtag_outside [get_ports trst_n]
+# ports a clock. They name no reference register, whose latency would count
+# into the bound although -ignore_clock_latency is given (0.36 ns over on
+# trst_n after the clock tree), so each bound runs from its pin.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+set_input_delay 0.0 -clock tck [get_ports trst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

@@ -44,9 +44,11 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 # alone. Their spread is bounded instead of being timed against a clock:
 # rst_n crosses the die to the partitions, whose own bound from their pin is
 # 5 ns, and trst_n stays beside the TAP. The zero input delays only give the
-# ports a reference.
-set_input_delay 0.0 {*}$core_outside [get_ports rst_n]
-set_input_delay 0.0 {*}$jtag_outside [get_ports trst_n]
+# ports a clock. They name no reference register, whose latency would count
+# into the bound although -ignore_clock_latency is given (0.36 ns over on
+# trst_n after the clock tree), so each bound runs from its pin.
+set_input_delay 0.0 -clock core_clk [get_ports rst_n]
+set_input_delay 0.0 -clock tck [get_ports trst_n]
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n trst_n}]

@@ -397,7 +397,8 @@ proc report_groups {title} {
 
 # The gates whose registers come out latest hang a few levels down their
 # tap's tree. Up to six of them, those more than 0.15 ns behind their tap's
-# mean, move onto the tap net itself, within the fanout limit of 8.
+# mean, move onto the tap net itself, as far as the fanout limit of 8
+# leaves room.
 estimate_parasitics -placement
 set means [report_groups "after the tree"]
 set advanced 0
@@ -408,7 +409,8 @@ foreach carrier {0 1 2 3} {
         expr {[lindex $key 2] == $carrier && [lindex $key 1] eq "CLK" && [lindex $entry 0] > $limit + 0.15
               ? [list [lindex $key 0] [lindex $entry 0]] : [continue]}
     }]]
-    foreach item [lrange $late 0 5] {
+    set room [expr {8 - [llength [lmap iterm [$tap_net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]}]
+    foreach item [lrange $late 0 [expr {min(5, $room - 1)}]] {
         set pin [[lindex $item 0] findITerm CLK]
         $pin disconnect
         $pin connect $tap_net
@@ -417,29 +419,143 @@ foreach carrier {0 1 2 3} {
 }
 puts "balance: $advanced clock gates moved onto their tap nets"
 
-# Every other group is delayed to the latest one, across all taps, by
-# buffers of about 0.12 ns ahead of its gate or leaf driver: first short of
-# the target, then by the rest once measured.
-set stage  0.12
-set target 0.0
-set delays 0
-foreach pass {floor round} {
-    estimate_parasitics -placement
-    set means [report_groups "before pass $pass"]
-    if {$pass eq "floor"} {
-        set target [tcl::mathfunc::max {*}[lmap entry [dict values $means] {lindex $entry 0}]]
+# The tree builder leaves a few nets with more than the 8 loads that
+# Liberty allows on the clock too. Their loads are shared out, west to east,
+# over buffers of their own.
+proc limit_fanout {net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] > 8} {
+        set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [center [[$iterm getInst] getBBox]] 0]}]]
+        set size  [expr {int(ceil([llength $loads] / ceil([llength $loads] / 8.0)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set part [lmap item [lrange $loads $first [expr {$first + $size - 1}]] {lindex $item 0}]
+            set xs   [lmap iterm $part {lindex [center [[$iterm getInst] getBBox]] 0}]
+            set ys   [lmap iterm $part {lindex [center [[$iterm getInst] getBBox]] 1}]
+            set output [add_buffer clock_fanout_[incr ::fanouts] [[ord::get_db] findMaster sg13g2_buf_4] \
+                [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net]
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     }
-    dict for {key entry} $means {
-        lassign $key inst pin carrier
-        set stages [expr {($target - [lindex $entry 0]) / $stage}]
-        set stages [expr {int($pass eq "floor" ? floor($stages) : round($stages))}]
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv|.*lgcp)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    limit_fanout [$output getNet]
+                }
+            }
+        }
+    }
+}
+
+set ::fanouts 0
+foreach carrier {0 1 2 3} {
+    limit_fanout [[[$block findInst clock_tap_$carrier] findITerm X] getNet]
+}
+limit_fanout [$block findNet $tck_net]
+puts "balance: $::fanouts buffers for nets over the fanout limit"
+
+# Registers that share a net with the tree's buffers or gates move onto a
+# buffer of their own, so that each group can be delayed alone.
+proc split_registers {net} {
+    set registers {}
+    set tree      {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[regexp {^sg13g2_(buf|inv|.*lgcp)} [[$inst getMaster] getName]]} {
+            lappend tree $inst
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set split 0
+    if {[llength $registers] && [llength $tree]} {
+        set xs [lmap iterm $registers {lindex [center [[$iterm getInst] getBBox]] 0}]
+        set ys [lmap iterm $registers {lindex [center [[$iterm getInst] getBBox]] 1}]
+        set output [add_buffer clock_split_[incr ::splits] [[ord::get_db] findMaster sg13g2_buf_4] \
+            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $net]
+        foreach iterm $registers {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    foreach inst $tree {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                split_registers [$iterm getNet]
+            }
+        }
+    }
+}
+
+set ::splits 0
+foreach carrier {0 1 2 3} {
+    split_registers [[[$block findInst clock_tap_$carrier] findITerm X] getNet]
+}
+puts "balance: $::splits register groups moved onto buffers of their own"
+
+# Every group is then delayed towards the latest group's mean, across all
+# taps, by buffers of about 0.12 ns ahead of its gate or leaf driver, but
+# never past the target with its own latest register. A delay moves all
+# that hangs below, so in each round a group below one already delayed
+# waits for the next round and its new figures.
+proc register_latencies {} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach carrier {0 1 2 3} {
+        foreach name [registers_below [[[[ord::get_db_block] findInst clock_tap_$carrier] findITerm X] getNet]] {
+            set time [register_latency $name]
+            if {$time ne ""} {
+                dict set times $name $time
+            }
+        }
+    }
+    return $times
+}
+
+set stage  0.12
+set delays 0
+estimate_parasitics -placement
+set means  [report_groups "before leveling"]
+set target [tcl::mathfunc::max {*}[lmap entry [dict values $means] {lindex $entry 0}]]
+for {set round 0} {$round < 4} {incr round} {
+    set times      [register_latencies]
+    set candidates {}
+    foreach carrier {0 1 2 3} {
+        dict for {key names} [tap_groups [[[$block findInst clock_tap_$carrier] findITerm X] getNet]] {
+            lassign $key inst pin
+            if {[string match clock_tap_* [$inst getName]]} continue
+            set below  [expr {$pin eq "CLK" ? [registers_below [[$inst findITerm GCLK] getNet]] : $names}]
+            set latest [tcl::mathfunc::max 0.0 {*}[lmap name $below {
+                expr {[dict exists $times $name] ? [dict get $times $name] : [continue]}
+            }]]
+            lappend candidates [list [llength $below] $inst $pin $latest $below]
+        }
+    }
+    set blocked {}
+    set moved   0
+    foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+        lassign $candidate count inst pin latest below
+        set stages [expr {int(floor(($target - $latest) / $stage))}]
         if {$stages < 1} continue
-        delay_ahead $inst $pin $stages sg13g2_buf_2 clock_level_${pass}_$delays
+        if {[llength [lmap name $below {expr {[dict exists $blocked $name] ? $name : [continue]}}]]} continue
+        delay_ahead $inst $pin $stages sg13g2_buf_2 clock_level_${round}_$delays
+        foreach name $below {
+            dict set blocked $name 1
+        }
         incr delays $stages
+        incr moved
     }
     detailed_placement
+    estimate_parasitics -placement
+    if {!$moved} break
 }
-estimate_parasitics -placement
 report_groups "leveled to [format %.3f $target] ns with $delays stages"
 
 # The partitions' pins, or the taps if the partitions come out later, are
@@ -473,8 +589,14 @@ foreach carrier {0 1 2 3} pin $partition_pins {
         $carrier $at_pin [expr {$at_pin + $partition_insertion}] [weighted_mean $means $carrier]]
 }
 puts "balance: $added delay stages ahead of the taps and partition pins"
+# The nets into the partitions' clock pins stay free of dont_touch, which
+# would stop the antenna diodes that the partitions' inputs get before
+# global routing.
 foreach inst $::trunk {
     $inst setDoNotTouch 1
+    if {[string match clock_partition_* [$inst getName]]} {
+        [[$inst findITerm X] getNet] setDoNotTouch 0
+    }
 }
 
 # ---------------------------------------------------------------------------
