@@ -406,6 +406,18 @@ Margin                                    0.3 ns       none
 Total (specification)                     5.1 ns       0.8 ns
 ========================================  ===========  ==========
 
+The trunk and H-tree are placed buffers (``sg13g2_buf_16``) at most 700 um
+apart, with wires of double width and spacing. Each of the four leaves drives
+one partition's clock pin and a tap for the top's registers in the quarter of
+the band below that partition. A clock gate whose registers lie in several
+quarters is cloned, one copy a quarter. Below the taps the tree builder
+clusters at most 8 sinks. Every group of registers (those behind one clock gate
+or on one leaf net) is then delayed by buffers until it comes within one stage
+of the latest group, and each tap or partition pin is delayed until the top's
+registers and the partition's registers under that leaf have the same mean
+latency. The partition's own mean latency is written beside its timing view
+for this purpose.
+
 6.4 Power grid and IR drop
 --------------------------
 
@@ -432,6 +444,12 @@ Spare-cell groups of two flip-flops, two NAND2, two NOR2, two inverters and two
 buffers, with their inputs tied, are placed on a grid so that every flip-flop is
 within 200 um of one, at about 1.5% of the cell area. Decap fills at least half
 of the row area left free after routing.
+
+In the partition the groups stand on a regular grid. The top's rows form a band
+5 mm long and only a few hundred microns deep, where a grid needs about twice
+the groups that the reach asks for, so the top's groups are placed by a sweep
+from west to east along the rows instead. This gives about 1.9% of the top's
+cell area rather than 1.5%.
 
 8 Derived sizes and margins
 ===========================
@@ -701,3 +719,11 @@ on the time from ``ratio_accept`` to the SWITCH write at the farthest partition
 being shorter than a frame less one carrier's buffering (``short_frames``). The
 register bus takes at most 8 cycles, against frames of more than 1,008 symbols
 and about 530 symbols of buffering.
+
+10 RTL freeze
+=============
+
+The RTL is frozen at commit db16527, the last commit that changed ``rtl/``. The
+line and branch coverage limits are met at that commit and are checked by the
+test command in CI. A later change to ``rtl/`` must name in its commit message
+the report, review finding or failing test that calls for it.

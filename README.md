@@ -42,6 +42,12 @@ records are in `runs/`.
 | DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one marker, TopMetal2 density (open) | carrier-route, 4c6d55f |
 | Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, db16527 |
 
+## RTL freeze
+
+The RTL is frozen at commit db16527, the last commit that changed `rtl/`. A
+later change to `rtl/` must name in its commit message the report, review
+finding or failing test that calls for it.
+
 ## Use
 
 The tools are those installed on the build machine: `signoff` (the project's
@@ -55,8 +61,12 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make ci-flow CARRIER_ABSTRACT=7_detail_place` | Partition through detailed placement with its floorplan and scan check, the check shown failing on a spoiled floorplan, and `signoff run --early` on both levels (the top on its netlist, with views of the placed partition) |
 | `make carrier-place`, `make top-place` | Synthesis, floorplan, scan, grid and placement of a level (`-synth`, `-floorplan`, `-scan`, `-grid`, `-global`, `-stitch`, `-place`, `-timing`, `-check` for one stage) |
 | `make carrier-route`, `make carrier-gds`, `make carrier-picture` | Spare cells, clock tree, routing, antenna repair, fill and GDS of the partition, and its picture |
-| `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session |
-| `make top-picture` | Picture of the placed top |
+| `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
+| `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-final` for one stage) |
+| `make signoff` | Both levels rebuilt to GDS, `signoff run` on each, then every own check below; fails at the end if any failed |
+| `make flat-timing`, `make flat-timing-bad` | Flat timing of the top with its four partitions in sta, every mode at the slow and fast corners, with insertion from the corner pin and skew across all partitions; and the script shown failing on a bad two-level case |
+| `make scan-shift-carrier`, `make scan-shift-top`, `make scan-shift-bad` | Shift simulation through every scan chain of a final netlist, and the check shown failing on spoiled netlists |
+| `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
 | `make xcheck`, `make xcheck-bad` | Four-state Icarus simulation of both levels' RTL in which no control output may be unknown after reset, and the same check shown failing on a patched copy |
 | `make model` | Murphi models of the alignment and ratio-change protocol (outside CI; needs Debian's `rumur`) |
 | `python3 model/gen_carrier_vectors.py` | Regenerates the carrier bench's vectors in `tests/cases/carrier` |
