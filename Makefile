@@ -150,8 +150,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Clock tree, routing and GDS of each level
 # ---------------------------------------------------------------------------
 # The top's spare cells go on a grid over its rows alone, and its global
-# routing starts with diodes at the partitions' pins. The partition's tree
-# is the tree builder's own. The top's trunk and H-tree
+# routing starts with diodes at the partitions' pins, and its detailed
+# routing stops after eight passes. The partition's tree is the tree
+# builder's own. The top's trunk and H-tree
 # are placed by its own script, which balances its registers against the
 # partition's insertion written beside the abstract.
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -159,6 +160,8 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 bsm_carrier_SPARE_SCRIPT := flow/spare_cells.tcl
 bsm_carrier_CTS_SCRIPT := flow/clock_tree.tcl
 bsm_carrier_GRT_SCRIPT := flow/global_route.tcl
+bsm_carrier_DRT_SCRIPT := flow/detail_route.tcl
+bsm_carrier_ANT_SCRIPT := flow/antenna.tcl
 bsm_carrier_CTS_INPUTS :=
 bsm_carrier_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_carrier_MACRO_LEFS)
 bsm_carrier_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
@@ -167,6 +170,8 @@ bsm_carrier_GDS_EMPTY  := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corne
 bsm_top_SPARE_SCRIPT := flow/bsm_top/spare_cells.tcl
 bsm_top_CTS_SCRIPT := flow/bsm_top/clock_tree.tcl
 bsm_top_GRT_SCRIPT := flow/bsm_top/global_route.tcl
+bsm_top_DRT_SCRIPT := flow/bsm_top/detail_route.tcl
+bsm_top_ANT_SCRIPT := flow/bsm_top/antenna.tcl
 bsm_top_CTS_INPUTS := $(ABSTRACT)/bsm_carrier_slow_1p08V_125C.insertion
 bsm_top_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_top_MACRO_LEFS)
 bsm_top_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
@@ -182,9 +187,9 @@ $$($(1)_DIR)/9_clock_tree.stamp: $$($(1)_DIR)/8_spare_cells.odb $$($(1)_CTS_SCRI
 	$$(call stamp,$$($(1)_SETTINGS))
 $$($(1)_DIR)/10_global_route.stamp: $$($(1)_DIR)/9_clock_tree.odb $$($(1)_GRT_SCRIPT) $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/11_detail_route.stamp: $$($(1)_DIR)/10_global_route.odb flow/detail_route.tcl $$($(1)_BACKEND) FORCE
+$$($(1)_DIR)/11_detail_route.stamp: $$($(1)_DIR)/10_global_route.odb $$($(1)_DRT_SCRIPT) $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/12_antenna.stamp: $$($(1)_DIR)/11_detail_route.odb flow/antenna.tcl $$($(1)_BACKEND) FORCE
+$$($(1)_DIR)/12_antenna.stamp: $$($(1)_DIR)/11_detail_route.odb $$($(1)_ANT_SCRIPT) $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
 $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/12_antenna.odb flow/final.tcl $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
@@ -192,8 +197,8 @@ $$($(1)_DIR)/final.stamp: $$($(1)_DIR)/12_antenna.odb flow/final.tcl $$($(1)_BAC
 $$($(1)_DIR)/8_spare_cells.odb:   SCRIPT := $$($(1)_SPARE_SCRIPT)
 $$($(1)_DIR)/9_clock_tree.odb:    SCRIPT := $$($(1)_CTS_SCRIPT)
 $$($(1)_DIR)/10_global_route.odb: SCRIPT := $$($(1)_GRT_SCRIPT)
-$$($(1)_DIR)/11_detail_route.odb: SCRIPT := flow/detail_route.tcl
-$$($(1)_DIR)/12_antenna.odb:      SCRIPT := flow/antenna.tcl
+$$($(1)_DIR)/11_detail_route.odb: SCRIPT := $$($(1)_DRT_SCRIPT)
+$$($(1)_DIR)/12_antenna.odb:      SCRIPT := $$($(1)_ANT_SCRIPT)
 $$($(1)_DIR)/final.odb:           SCRIPT := flow/final.tcl
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.sdc: $$($(1)_DIR)/final.odb
 

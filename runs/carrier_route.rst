@@ -104,3 +104,14 @@ structure and crossings with the configuration's new entries.
 
 Not run: the top level's clock tree, routing and sign-off, and the flat timing
 across both levels.
+
+Third run, from an empty build folder
+=====================================
+
+The partition was rebuilt from synthesis in an empty build folder with the
+flow scripts of commit 010d28e, whose changes touch only the top, and run
+through the whole sign-off again. The figures repeat those of the second run
+to the digit: setup +0.318 ns, hold +0.020 ns, 29,224 placed cells, 42.0 mW,
+VDD drop 0.115%. The verdict is the same, OPEN with ``drc`` (TopMetal2 global
+density, TM2.c) and ``record`` open, 27 checks passing. DRC took 42 minutes
+of the 50-minute run.
