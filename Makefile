@@ -162,6 +162,7 @@ bsm_carrier_CTS_SCRIPT := flow/clock_tree.tcl
 bsm_carrier_GRT_SCRIPT := flow/global_route.tcl
 bsm_carrier_DRT_SCRIPT := flow/detail_route.tcl
 bsm_carrier_ANT_SCRIPT := flow/antenna.tcl
+bsm_carrier_FINAL_SCRIPT := flow/final.tcl
 bsm_carrier_CTS_INPUTS :=
 bsm_carrier_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_carrier_MACRO_LEFS)
 bsm_carrier_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
@@ -172,6 +173,7 @@ bsm_top_CTS_SCRIPT := flow/bsm_top/clock_tree.tcl
 bsm_top_GRT_SCRIPT := flow/bsm_top/global_route.tcl
 bsm_top_DRT_SCRIPT := flow/bsm_top/detail_route.tcl
 bsm_top_ANT_SCRIPT := flow/bsm_top/antenna.tcl
+bsm_top_FINAL_SCRIPT := flow/bsm_top/final.tcl
 bsm_top_CTS_INPUTS := $(ABSTRACT)/bsm_carrier_slow_1p08V_125C.insertion
 bsm_top_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_top_MACRO_LEFS)
 bsm_top_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
@@ -191,7 +193,7 @@ $$($(1)_DIR)/11_detail_route.stamp: $$($(1)_DIR)/10_global_route.odb $$($(1)_DRT
 	$$(call stamp,$$($(1)_SETTINGS))
 $$($(1)_DIR)/12_antenna.stamp: $$($(1)_DIR)/11_detail_route.odb $$($(1)_ANT_SCRIPT) $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/12_antenna.odb flow/final.tcl $$($(1)_BACKEND) FORCE
+$$($(1)_DIR)/final.stamp: $$($(1)_DIR)/12_antenna.odb $$($(1)_FINAL_SCRIPT) $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
 
 $$($(1)_DIR)/8_spare_cells.odb:   SCRIPT := $$($(1)_SPARE_SCRIPT)
@@ -199,7 +201,7 @@ $$($(1)_DIR)/9_clock_tree.odb:    SCRIPT := $$($(1)_CTS_SCRIPT)
 $$($(1)_DIR)/10_global_route.odb: SCRIPT := $$($(1)_GRT_SCRIPT)
 $$($(1)_DIR)/11_detail_route.odb: SCRIPT := $$($(1)_DRT_SCRIPT)
 $$($(1)_DIR)/12_antenna.odb:      SCRIPT := $$($(1)_ANT_SCRIPT)
-$$($(1)_DIR)/final.odb:           SCRIPT := flow/final.tcl
+$$($(1)_DIR)/final.odb:           SCRIPT := $$($(1)_FINAL_SCRIPT)
 $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef $$($(1)_DIR)/final.sdc: $$($(1)_DIR)/final.odb
 
 # GDS

@@ -57,6 +57,48 @@ name = "capture"
 sdc  = ["constraints/bsm_top/capture.sdc"]
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+# The reset synchronizer bypass of test_mode is a mux on its output, so the
+# capture mode gets an entry of its own ahead of the functional ones.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "trst_n"]
+modes  = ["capture"]
+reason = "in test_mode the rst_n pin replaces the reset synchronizer's output, and the tester holds rst_n and trst_n high through capture"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes  = ["func", "bist"]
+reason = "asynchronous assertion, release through the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_carrier*.rst_n"]
+modes  = ["func", "bist"]
+reason = "each partition releases rst_n through its own two-flop reset synchronizer, whose crossing the partition's own run checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["func", "bist"]
+reason = "the TAP's asynchronous reset, which clears the TAP's registers only; the TAP stays in Test-Logic-Reset after release while tms is high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_jtag_tap.start_req", "u_jtag_tap.status_req", "u_tap_handshake.start_ack", "u_tap_handshake.status_ack"]
+reason = "four-phase requests and acknowledges between tck and core_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap_handshake.status_held"]
+to     = ["u_jtag_tap.shadow"]
+reason = "the status word is held from before its acknowledge until the request falls, and the TAP loads its shadow only after the synchronized acknowledge"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -1,0 +1,159 @@
+# ---------------------------------------------------------------------------
+# final.tcl : bsm_top metal fill, final views and extracted timing
+# ---------------------------------------------------------------------------
+source flow/corners.tcl
+read_db $build_dir/12_antenna.odb
+source flow/settings.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Supplies
+# global_connect passes over dont_touch cells, which left the clock tree's
+# own buffers (2,290 supply pins) off VDD and VSS. dont_touch is lifted
+# while the supplies are joined.
+set held [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $held {
+    $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
+# ---------------------------------------------------------------------------
+# Metal fill
+# ---------------------------------------------------------------------------
+# The platform's fill rules (one 5 x 2 um shape, 1 um from any wire) leave
+# Metal2 to Metal5 under the kit's 35% density. These rules keep to the
+# kit's own fill limits instead: 1 to 5 um wide, 0.42 um from other fill and
+# from wires (MFil.a1, MFil.a2, MFil.b, MFil.c), and on TopMetal1 5 to 10 um
+# wide and 3 um apart (TM1Fil.a, TM1Fil.a1, TM1Fil.b, TM1Fil.c). Metal2 and
+# Metal3, which routing uses least, take the finest steps, and Metal1 is
+# dense enough from the cells.
+# layer     GDS  sizes (um)                              to fill  to wires
+set fill_rules {
+    Metal1      8  {5.0 2.0}                               1.20     1.00
+    Metal2     10  {5.0 4.0 3.0 2.5 2.0 1.5 1.2 1.0}       0.42     0.42
+    Metal3     30  {5.0 4.0 3.0 2.5 2.0 1.5 1.2 1.0}       0.42     0.42
+    Metal4     50  {5.0 3.0 2.0 1.0}                       0.60     0.60
+    Metal5     67  {5.0 3.0 2.0 1.0}                       0.60     0.60
+    TopMetal1 126  {10.0 5.0}                              3.00     3.00
+}
+# The top owns TopMetal2, whose fill follows TopMetal1's rules (TM2Fil.a,
+# TM2Fil.b).
+if {$level eq "bsm_top"} {
+    lappend fill_rules TopMetal2 134 {10.0 5.0} 3.00 3.00
+}
+set layers {}
+foreach {layer number sizes to_fill to_wires} $fill_rules {
+    set sizes [join $sizes ", "]
+    lappend layers [format {"%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0, "non-opc": {"datatype": 22, "width": [%s], "height": [%s], "space_to_fill": %s, "space_to_non_fill": %s}}} \
+        $layer $number $layer $sizes $sizes $to_fill $to_wires]
+}
+set rules [open $build_dir/metal_fill.json w]
+puts $rules "{\"layers\": {[join $layers ", "]}}"
+close $rules
+density_fill -rules $build_dir/metal_fill.json
+
+# The feed-through columns stay clear for the top's TopMetal1 straps.
+set columns {}
+set property [odb::dbStringProperty_find $block feedthrough_columns]
+if {$property ne "NULL"} {
+    set columns [lmap column [split [$property getValue] ,] {
+        lmap x $column {expr {round($x * $dbu)}}
+    }]
+}
+set removed 0
+foreach fill [$block getFills] {
+    if {[[$fill getTechLayer] getName] ne "TopMetal1"} continue
+    set box [$fill getRect]
+    foreach column $columns {
+        lassign $column x0 x1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+            odb::dbFill_destroy $fill
+            incr removed
+            break
+        }
+    }
+}
+puts "final: [llength [$block getFills]] metal fill shapes, $removed taken out of the columns"
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $build_dir/final.v
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+# Utilization counts cells other than fill and decap, plus the SRAMs, over
+# the core. Decap share is decap over all of the row area left free.
+set areas {cells 0.0 macros 0.0 decap 0.0 fill 0.0 spare 0.0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set name   [$master getName]
+    if {[$master isBlock]} {
+        dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } elseif {[string match sg13g2_decap_* $name]} {
+        dict set areas decap [expr {[dict get $areas decap] + $area}]
+    } elseif {[string match sg13g2_fill_* $name]} {
+        dict set areas fill [expr {[dict get $areas fill] + $area}]
+    } else {
+        dict set areas cells [expr {[dict get $areas cells] + $area}]
+        if {[string match spare_* [$inst getName]]} {
+            dict set areas spare [expr {[dict get $areas spare] + $area}]
+        }
+    }
+}
+set core_area [expr {[[$block getCoreArea] area] / double($dbu * $dbu)}]
+
+set markers 0
+if {[file exists $reports/route_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [exec cat $reports/route_drc.rpt]]
+}
+
+set report [open $reports/final.rpt w]
+puts $report [format "core area             %.0f um2" $core_area]
+puts $report [format "cell area             %.0f um2 (spares %.0f um2, %.2f %%)" \
+    [dict get $areas cells] [dict get $areas spare] [expr {100 * [dict get $areas spare] / [dict get $areas cells]}]]
+puts $report [format "macro area            %.0f um2" [dict get $areas macros]]
+puts $report [format "utilization           %.1f %%" \
+    [expr {100 * ([dict get $areas cells] + [dict get $areas macros]) / $core_area}]]
+puts $report [format "decap                 %.0f um2, %.1f %% of the free row area" \
+    [dict get $areas decap] [expr {100 * [dict get $areas decap] / ([dict get $areas decap] + [dict get $areas fill])}]]
+puts $report [format "fill cells            %.0f um2" [dict get $areas fill]]
+puts $report [format "router markers        %d" $markers]
+puts $report [format "antenna violations    %d" [check_antennas -report_file $reports/antenna_final.rpt]]
+close $report
+
+# ---------------------------------------------------------------------------
+# Extracted timing
+# ---------------------------------------------------------------------------
+# Extraction comes after the views are written, because it drops the
+# router's patches from the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+}
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source flow/constraints.tcl
+write_sdc $build_dir/final.sdc
+
+set report [open $reports/final.rpt a]
+source flow/corner_report.tcl
+puts $report [join $lines \n]
+close $report
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [exec cat $reports/final.rpt]

@@ -6,15 +6,17 @@ The bonded soft-bit merger (BSM) of an E-band backhaul modem, in IHP SG13G2 at
 carriers on their frame markers and packs 32 LLRs per cycle into 160-bit rows
 for the LDPC decoder, with in-band configuration, memory BIST and a JTAG TAP.
 
-![Placed top level: four carrier partitions along the north edge, the logic band below them and the five codeword-buffer SRAMs along the south-east edge](runs/bsm_top_placed.png)
+![Routed top level: four carrier partitions along the north edge, the logic band below them and the five codeword-buffer SRAMs along the south-east edge](runs/bsm_top_routed.png)
 
-*Placed top level (run top-place, commit 99afb4d): the four carrier partitions along the north edge, the logic band below them and the five codeword-buffer SRAMs along the south edge.*
+*Routed top level with fill (run top-route, commit of the record in `runs/top_route.rst`): the four carrier partitions along the north edge, the logic band below them and the five codeword-buffer SRAMs along the south edge.*
 
-The design is **not signed off**. The carrier partition is routed, streamed to
-GDS and through a whole sign-off run, in which 27 checks pass and only its DRC (one
-marker, TopMetal2 density) and the run record stay open. The top is placed; its clock tree,
-routing, GDS and sign-off are the next work. Every open item stands in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed, streamed to GDS and
+through a whole sign-off run. The partition's run is OPEN, with only its DRC
+(TopMetal2 density, which only the top's layer can meet) and the run record
+open. The top's run fails: its detailed routing was stopped with 263 shorts
+to the supply via stacks, seven trunk nets of its clock are open, and setup,
+slew, capacitance and IR drop miss by small amounts. Every open item stands in
+`signoff/pending`, and `runs/top_route.rst` gives the causes.
 
 ## Targets and results
 
