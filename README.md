@@ -29,20 +29,19 @@ records are in `runs/`.
 | Phase loop latency | at most 6 cycles | 5, asserted | `bsm_carrier:+test=latency` in `make test`, db16527 |
 | LMS latency | at most 9 cycles | 8, asserted | `bsm_carrier:+test=latency` in `make test`, db16527 |
 | Bench runs | all pass | 9 of 9 carrier, 12 of 12 top | `make test`, db16527 |
-| Mutants caught | sign-off bars | carrier 29 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | `make test`, db16527 |
+| Mutants caught | sign-off bars | both levels pass their bars; survivors argued in `runs/mutants.rst` | whole sign-off runs, 010d28e and 7667b7d |
 | Line and branch coverage | 90% | carrier 99.7% and 99.4%, top 98.8% and 96.6% | `signoff --only coverage`, 1deea04 |
-| Placed instances, partition | about 18,000 | 29,224 routed with `NTAPS` = 3 (open) | carrier-route, 4c6d55f |
-| Placed instances, top | about 15,000 | 22,586 (open) | top-place, 99afb4d |
-| Partition utilization | about 54% | 54.0% routed | carrier-route, 4c6d55f |
-| Setup at slow, 5% OCV, 0.22 ns, placed | WNS within -0.38 ns | partition +0.408 ns, top +0.032 ns | carrier-place-ntaps3, top-place |
-| Setup and hold after routing, every mode and corner | met | partition setup +0.318 ns, hold +0.020 ns; top not routed | carrier-route, 4c6d55f |
-| Partition clock tree | 2.0 ns insertion, 0.35 ns skew | 1.60 ns, 0.240 ns | carrier-route, 4c6d55f |
-| Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | not measured (top not routed) | none |
-| Static IR drop per rail at 1.25 x full load | 2% (0.8% a level) | partition 0.115% at its own workload; top not measured | carrier-route, 4c6d55f |
-| Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 187.4 um, 1.49%; top not placed with spares | carrier-route, 4c6d55f |
-| Decap in half of the free row area | 50% | partition 90.4% | carrier-route, 4c6d55f |
-| DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one marker, TopMetal2 density (open) | carrier-route, 4c6d55f |
-| Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, db16527 |
+| Placed instances, partition | about 18,000 | 29,224 routed with `NTAPS` = 3 (open) | carrier-route, 010d28e |
+| Utilization, partition and top | about 54% (partition) | 54.0% and 81.2% (top, partitions counted as macros) | carrier-route 010d28e, top-route 7667b7d |
+| Setup and hold after routing, every mode and corner | met | partition setup +0.318 ns, hold +0.020 ns; top setup -0.277 ns (open), hold met | whole sign-off runs, 010d28e and 7667b7d |
+| Partition clock tree | 2.0 ns insertion, 0.35 ns skew | 1.60 ns, 0.240 ns | carrier-route, 010d28e |
+| Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | not measured flat (open); the top's own registers 2.47 to 2.93 ns, skew 0.454 ns (slow, nominal extraction) | top-route, 7667b7d |
+| Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top 0.951% VDD, 0.967% VSS (open) | whole sign-off runs, 010d28e and 7667b7d |
+| Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 183.7 um, 1.46% (`make check-physical`) | carrier-route 010d28e, top-route 7667b7d |
+| Decap in half of the free row area | 50% | partition 90.4%, top 95.9% | carrier-route 010d28e, top-route 7667b7d |
+| Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | top-route, 7667b7d |
+| DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one rule (TopMetal2 density, open); top antenna clean, LVS 7 opens and 2 shorts (open), DRC not finished | whole sign-off runs, 010d28e and 7667b7d |
+| Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, fae3c81 |
 
 ## RTL freeze
 
@@ -73,7 +72,7 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make model` | Murphi models of the alignment and ratio-change protocol (outside CI; needs Debian's `rumur`) |
 | `python3 model/gen_carrier_vectors.py` | Regenerates the carrier bench's vectors in `tests/cases/carrier` |
 
-`.ci/run` runs `make test`, `make xcheck xcheck-bad` and `make ci-flow` on a clean clone, in about 12 minutes.
+`.ci/run` runs `make test`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad`) on a clean clone, in 12 to 25 minutes. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
 
 ## Layout of the repository
 
