@@ -66,3 +66,36 @@ area over the core. A dash means that the run did not measure the figure.
      - 1 (TM2.c)
      - 54.0% of 1190 x 794 um
      - carrier_route.rst
+   * - carrier-route, rebuilt
+     - 010d28e
+     - bsm_carrier
+     - GDS and full sign-off
+     - \+0.318
+     - 0
+     - \+0.020
+     - 0
+     - 1 (TM2.c)
+     - 54.0% of 1190 x 794 um
+     - carrier_route.rst
+   * - top-cts (five runs)
+     - fae3c81
+     - bsm_top
+     - clock tree
+     - \+0.006
+     - 0
+     - \+0.070
+     - \-
+     - \-
+     - \-
+     - top_clock_tree.rst
+   * - top-route
+     - 7667b7d
+     - bsm_top
+     - GDS and sign-off without DRC
+     - \-0.277
+     - \-1.692
+     - met
+     - 0
+     - 263 router shorts; DRC not finished
+     - 81.2% of 4990 x 1225 um
+     - top_route.rst
