@@ -88,10 +88,9 @@ lvs             9 of 12         7 opens (trunk nets), 2 supply shorts, the
                                 partition not shown clean
 ==============  ==============  ==============================================
 
-Hold met at every corner, and every port budget and crossing passed. The
-routing check (the router's own rules and a trace for opens and shorts), DRC
-in its own run, the levels check and the record had not finished when this
-record was written; their rows in the pending list say what is known.
+Hold met at every corner (+0.063 ns, fast), and every port budget and
+crossing passed. The levels check stays open while the partition's run is
+OPEN, and the record until a run passes.
 
 The seven opens are the trunk and H-tree nets that carry the double-width,
 double-spacing rule: each is in two pieces, the smaller one holding the next
@@ -117,8 +116,22 @@ scan-shift-top         PASS: all 21 chains, 16 through the partitions (376
                        chain ends on falling-edge flops)
 flat-timing            not timed: stops on the seven partly extracted nets in
                        every mode at both corners
-check-ir-scaled        see the pending list
+check-ir-scaled        PASS: at 1.25 times 175 mW, VDD 0.598% (partition) plus
+                       1.188% (top) = 1.786%, VSS 0.341% plus 1.209% = 1.550%,
+                       against 2%; the top's own run analysed 245.1 mW, its
+                       workload with every partition at its own run's
+                       42.05 mW, and is scaled by 1.25 from that
 =====================  ========================================================
+
+The routing check of the run without DRC gave the same picture as the
+router: 7 opens on the trunk nets, 8 Min_Area markers on their stubs, and 275
+shorts (Metal2 23, Metal3 238, Metal4 14), nearly all against VDD or VSS, one
+of them a trunk wire into the first partition's obstruction. Its power
+check read 245.1 mW for the whole design at the workload, against the
+plan's estimate of about 175 mW at full load. The DRC run's density deck
+finished after 46 minutes with no item, TopMetal2 at 56.85% and every other
+layer inside its limits; its main decks had not finished when this record
+was written.
 
 Not done in this pass: an ECO stage on the routed top for setup, slew and
 capacitance, the router's supply shorts and the trunk opens, and the flat

@@ -37,6 +37,7 @@ records are in `runs/`.
 | Partition clock tree | 2.0 ns insertion, 0.35 ns skew | 1.60 ns, 0.240 ns | carrier-route, 010d28e |
 | Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | not measured flat (open); the top's own registers 2.47 to 2.93 ns, skew 0.454 ns (slow, nominal extraction) | top-route, 7667b7d |
 | Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top 0.951% VDD, 0.967% VSS (open) | whole sign-off runs, 010d28e and 7667b7d |
+| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 1.786%, VSS 1.550% (`make check-ir-scaled`) | whole sign-off runs, 010d28e and 7667b7d |
 | Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 183.7 um, 1.46% (`make check-physical`) | carrier-route 010d28e, top-route 7667b7d |
 | Decap in half of the free row area | 50% | partition 90.4%, top 95.9% | carrier-route 010d28e, top-route 7667b7d |
 | Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | top-route, 7667b7d |
