@@ -5,9 +5,9 @@ Top level: first routing and sign-off
 The top was rebuilt from its floorplan on the routed partition's abstract,
 with the clock tree of ``runs/top_clock_tree.rst``, and taken through global
 and detailed routing, antenna repair, decap, fill and GDS
-(``make top-gds THREADS=14`` for detailed routing on, flow scripts of commit
-fae3c81 with the capped routing and the supply fix of the two commits after
-it). The sign-off command was then run with every check but DRC in one run
+(``make top-gds``, at 14 threads from detailed routing on). The inputs are
+those of commit 7667b7d: the clock tree of fae3c81, the routing capped in
+fab49f2 and the supply fix and crossing list of 7667b7d. The sign-off command was then run with every check but DRC in one run
 and DRC in a run of its own, started together on the same GDS.
 
 .. image:: bsm_top_routed.png
