@@ -187,6 +187,7 @@ bsm_top_BACKEND_EXTRA := flow/bsm_top/corner_rc.tcl
 bsm_top_LEFS       := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(bsm_top_MACRO_LEFS)
 bsm_top_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_KIT)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
                       $(BUILD)/bsm_carrier/final.gds
+bsm_top_GDS_SCRIPT := flow/bsm_top/slits.py
 bsm_top_GDS_EMPTY  := RM_IHPSG13_(1P|2P)_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 define backend_rules
@@ -215,10 +216,12 @@ $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef $$($(1)_DIR)
 
 # GDS
 # The DEF is streamed with the platform's layer map, and the cells and
-# macros are taken from their GDS. The technology file names its LEFs
+# macros are taken from their GDS. The top's wide TopMetal2 collectors then
+# get their slits (flow/bsm_top/slits.py), which the database does not hold. The technology file names its LEFs
 # relative to the DEF's folder: streamed from elsewhere, the GDS would lose
 # its vias.
-$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/final.def $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $$($(1)_LEFS) $$($(1)_GDS) FORCE
+$$($(1)_DIR)/gds.stamp: $$($(1)_DIR)/final.def $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map $$($(1)_LEFS) $$($(1)_GDS) \
+        $$($(1)_GDS_SCRIPT) FORCE
 	$$(call stamp,)
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.stamp
 	@echo "$(1): GDS"
@@ -229,6 +232,8 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/gds.stamp
 	    klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/final.def -rd in_files="$$($(1)_GDS)" \
 	    -rd seal_file= -rd layer_map= -rd out_file=$$@ -rd tech_file=$$($(1)_DIR)/klayout.lyt \
 	    -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_DIR)/gds.log 2>&1 || { tail -30 $$($(1)_DIR)/gds.log; exit 1; }
+	@$$(if $$($(1)_GDS_SCRIPT),klayout -zz -rd gds=$$@ -r $$($(1)_GDS_SCRIPT) >> $$($(1)_DIR)/gds.log 2>&1 \
+	    || { tail -30 $$($(1)_DIR)/gds.log; rm -f $$@; exit 1; },true)
 
 # Layout picture
 $$($(1)_DIR)/reports/layout.png: $$($(1)_DIR)/final.gds flow/layout_picture.py
@@ -250,7 +255,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 
-$(bsm_top_DIR)/12_eco.stamp: $(bsm_top_DIR)/12_antenna.odb flow/bsm_top/eco.tcl flow/bsm_top/extract.tcl flow/bsm_top/join_straps.tcl $(bsm_top_BACKEND) FORCE
+$(bsm_top_DIR)/12_eco.stamp: $(bsm_top_DIR)/12_antenna.odb flow/bsm_top/eco.tcl flow/bsm_top/extract.tcl flow/bsm_top/join_straps.tcl \
+        flow/bsm_top/join_gaps.tcl $(bsm_top_BACKEND) FORCE
 	$(call stamp,$(bsm_top_SETTINGS))
 $(bsm_top_DIR)/12_eco.odb: SCRIPT := flow/bsm_top/eco.tcl
 .PHONY: top-eco

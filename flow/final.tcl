@@ -45,7 +45,9 @@ puts $rules "{\"layers\": {[join $layers ", "]}}"
 close $rules
 density_fill -rules $build_dir/metal_fill.json
 
-# The feed-through columns stay clear for the top's TopMetal1 straps.
+# The feed-through columns stay clear for the top's TopMetal1 straps, and
+# fill keeps the kit's 3 um (TM1Fil.c) from the columns' edges: the top's
+# straps in them are drawn after this fill, which cannot see them.
 set columns {}
 set property [odb::dbStringProperty_find $block feedthrough_columns]
 if {$property ne "NULL"} {
@@ -53,13 +55,14 @@ if {$property ne "NULL"} {
         lmap x $column {expr {round($x * $dbu)}}
     }]
 }
+set fill_clearance [expr {round(3.0 * $dbu)}]
 set removed 0
 foreach fill [$block getFills] {
     if {[[$fill getTechLayer] getName] ne "TopMetal1"} continue
     set box [$fill getRect]
     foreach column $columns {
         lassign $column x0 x1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        if {[$box xMax] > $x0 - $fill_clearance && [$box xMin] < $x1 + $fill_clearance} {
             odb::dbFill_destroy $fill
             incr removed
             break

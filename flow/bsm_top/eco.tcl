@@ -17,6 +17,31 @@ file mkdir $reports
 # The band's supply straps meet the columns' straps (join_straps.tcl).
 source flow/bsm_top/join_straps.tcl
 join_straps $block
+source flow/bsm_top/join_gaps.tcl
+
+# Taps on the kit's 5 nm grid
+# The grid script spreads the taps by fifths of the die, which put their
+# TopMetal2 pins off the grid (topmetal2_pin_Offgrid). Each moves by less
+# than 5 nm and stays on its collector.
+set snapped 0
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {5 * round($value / 5.0)}}]
+        $bpin setPlacementStatus FIRM
+        incr snapped
+    }
+}
+puts "eco: $snapped supply pins on the 5 nm grid"
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
@@ -260,11 +285,13 @@ detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/maze.l
 # as in the antenna stage; and the router runs again.
 # The ECO's nets run through the densest part of the band, where no fill
 # lay within the antenna stage's reach of the one pin over the ratio (15 by
-# 4 um): the reach here is three rows and 40 um.
-set reach_x [expr {round(40.0 * $dbu)}]
-set reach_y [expr {round(12.0 * $dbu)}]
+# 4 um), nor within three rows and 40 um: the reach here is five rows and
+# 100 um, and the diode goes where the placer finds room.
+set reach_x [expr {round(100.0 * $dbu)}]
+set reach_y [expr {round(19.0 * $dbu)}]
 set antenna_failed 0
 set last_names {}
+set joined_nets {}
 for {set round 0} {1} {incr round} {
     set unrouted [lmap net [$block getNets] {
         expr {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 ? $net : [continue]}
@@ -283,6 +310,18 @@ for {set round 0} {1} {incr round} {
         (![llength $names] && $antenna_failed)} {
         puts "eco: left open or unrouted: $names; $antennas nets over their antenna ratio"
         break
+    }
+    # An open net whose gap lies between two of its own vias on one track
+    # is joined there once (join_gaps.tcl) and checked again.
+    set joined 0
+    foreach net $reopen {
+        if {[dict exists $joined_nets [$net getName]]} continue
+        dict set joined_nets [$net getName] 1
+        incr joined [join_gaps $net]
+    }
+    if {$joined} {
+        puts "eco: $joined gaps joined"
+        continue
     }
     set last_names $names
     foreach net [concat $unrouted $reopen] {
