@@ -5,7 +5,7 @@
 # Every level is built to GDS first. The partition is signed off before the
 # top, whose levels check reads the partition's run. Each step runs even
 # when one before it fails, and the target fails at the end if any did.
-SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled scan-shift-carrier scan-shift-top xcheck
+SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled check-pin-grid scan-shift-carrier scan-shift-top xcheck
 
 .PHONY: signoff
 signoff: $(bsm_carrier_DIR)/final.gds $(ABSTRACT)/bsm_carrier.lef $(bsm_top_DIR)/final.gds
