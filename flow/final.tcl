@@ -43,11 +43,13 @@ foreach {layer number sizes to_fill to_wires} $fill_rules {
 set rules [open $build_dir/metal_fill.json w]
 puts $rules "{\"layers\": {[join $layers ", "]}}"
 close $rules
-density_fill -rules $build_dir/metal_fill.json
 
 # The feed-through columns stay clear for the top's TopMetal1 straps, and
-# fill keeps the kit's 3 um (TM1Fil.c) from the columns' edges: the top's
-# straps in them are drawn after this fill, which cannot see them.
+# fill keeps the kit's 3 um (TM1Fil.c) from the columns' edges, since the
+# top's straps in them are drawn after this fill. The columns are held by
+# shapes of a scratch net while the fill is drawn: fill taken out of the
+# columns and their margins afterwards cost a third of the TopMetal1
+# density (28.8% down to 18.8%, under the 25% of TM1.c).
 set columns {}
 set property [odb::dbStringProperty_find $block feedthrough_columns]
 if {$property ne "NULL"} {
@@ -55,6 +57,19 @@ if {$property ne "NULL"} {
         lmap x $column {expr {round($x * $dbu)}}
     }]
 }
+set die [$block getDieArea]
+set keep_out [odb::dbNet_create $block fill_keep_out]
+$keep_out setSpecial
+set keep_out_wire [odb::dbSWire_create $keep_out ROUTED]
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach column $columns {
+    lassign $column x0 x1
+    odb::dbSBox_create $keep_out_wire $top_metal1 $x0 [$die yMin] $x1 [$die yMax] STRIPE
+}
+
+density_fill -rules $build_dir/metal_fill.json
+odb::dbNet_destroy $keep_out
+
 set fill_clearance [expr {round(3.0 * $dbu)}]
 set removed 0
 foreach fill [$block getFills] {
@@ -69,7 +84,7 @@ foreach fill [$block getFills] {
         }
     }
 }
-puts "final: [llength [$block getFills]] metal fill shapes, $removed taken out of the columns"
+puts "final: [llength [$block getFills]] metal fill shapes, $removed within 3 um of the columns taken out"
 
 # ---------------------------------------------------------------------------
 # Views

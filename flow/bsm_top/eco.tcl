@@ -312,12 +312,19 @@ for {set round 0} {1} {incr round} {
         break
     }
     # An open net whose gap lies between two of its own vias on one track
-    # is joined there once (join_gaps.tcl) and checked again.
+    # is joined there (join_gaps.tcl) and checked again. The router drew the
+    # same gap again whenever a later round tore the net up, so a net is
+    # routed again only when a join in the round before left it open.
     set joined 0
+    set joined_before $joined_nets
+    set joined_nets {}
     foreach net $reopen {
-        if {[dict exists $joined_nets [$net getName]]} continue
-        dict set joined_nets [$net getName] 1
-        incr joined [join_gaps $net]
+        if {[dict exists $joined_before [$net getName]]} continue
+        set count [join_gaps $net]
+        if {$count} {
+            dict set joined_nets [$net getName] 1
+            incr joined $count
+        }
     }
     if {$joined} {
         puts "eco: $joined gaps joined"
