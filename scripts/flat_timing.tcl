@@ -197,6 +197,8 @@ if {[llength [all_registers -fall_clock $clock_name -clock_pins]]} {
     error "some $clock_name sinks take the falling edge, which these figures leave out"
 }
 set all_sinks {}
+set register_sinks {}
+set sink_names {}
 set late      {}
 set top_sinks {}
 foreach partition $partitions {
@@ -205,6 +207,10 @@ foreach partition $partitions {
 foreach pin [all_registers -rise_clock $clock_name -clock_pins] {
     set time [arrival $pin]
     lappend all_sinks $time
+    lappend sink_names [list $time [get_full_name $pin]]
+    if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_sinks $time
+    }
     lappend late [get_property $pin arrival_max_rise]
     set owner ""
     foreach partition $partitions {
@@ -247,8 +253,13 @@ set insertion [tcl::mathfunc::max {*}$all_sinks]
 figure [format "clock    insertion, %5d sinks        %6.3f ns  limit %.3f ns (late %.3f ns)" \
     [llength $all_sinks] $insertion $insertion_limit [tcl::mathfunc::max {*}$late]] \
     [expr {$::env(FLAT_JUDGE_INSERTION) ? [judge $insertion $insertion_limit] : "INFO"}]
+set ordered [lsort -real -index 0 $sink_names]
+foreach {label entry} [list earliest [lindex $ordered 0] latest [lindex $ordered end]] {
+    figure [format "clock    %-8s sink %6.3f ns at %s" $label {*}$entry] INFO
+}
 figure [format "clock    skew, every sink              %6.3f ns  limit %.3f ns" [spread $all_sinks] $skew_limit] \
     [judge [spread $all_sinks] $skew_limit]
+figure [format "clock    skew, registers without SRAMs %6.3f ns" [spread $register_sinks]] INFO
 foreach partition $partitions {
     figure [format "clock    skew inside %-17s %6.3f ns  limit %.3f ns" $partition \
         [spread $sinks($partition)] $partition_limit] [judge [spread $sinks($partition)] $partition_limit]
