@@ -115,3 +115,24 @@ to the digit: setup +0.318 ns, hold +0.020 ns, 29,224 placed cells, 42.0 mW,
 VDD drop 0.115%. The verdict is the same, OPEN with ``drc`` (TopMetal2 global
 density, TM2.c) and ``record`` open, 27 checks passing. DRC took 42 minutes
 of the 50-minute run.
+
+Fourth run: TopMetal1 fill clear of the columns
+===============================================
+
+The top's DRC found the partition's TopMetal1 fill 2.1 um from the top's
+straps in the feed-through columns (TM1Fil.c, 3 um needed). The partition's
+final stage now holds the columns with a scratch net's shapes while the fill
+is drawn, so that fill keeps 3 um from them (commit 8cd5558). Only the final
+stage and the GDS ran again; the timing views and LEF came out byte for byte
+as before. An earlier attempt, which took out every fill shape within 3 um
+of a column after the fill was drawn, left TopMetal1 at 18.84% and failed
+TM1.c in a whole run; drawn around the columns, TopMetal1 reads 26.93%.
+
+The whole run (``signoff run signoff/bsm_carrier.toml -j 4 --record``) is
+OPEN with TM2.c alone, as before, and every other figure repeats: setup
++0.318 ns, hold +0.020 ns, 42.05 mW.
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 3194 s
+   SIGNOFF OPEN bsm_carrier (not signed off): 27 passed; open: drc; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -14,13 +14,16 @@ UM = 1000
 TOPMETAL2      = (134, 0)
 TOPMETAL2_SLIT = (134, 24)
 TOPVIA2        = (133, 0)
+TOPMETAL2_TEXT = (134, 25)
 
 # Slit rules (Slt.a, Slt.b, Slt.c, Slt.f, Slt.h4, Slt.i)
 SLIT_LENGTH     = 18 * UM
-SLIT_HEIGHT     = 6 * UM
+SLIT_HEIGHT     = 4 * UM
+ROW_OFFSET      = 8 * UM
 SLIT_GAP        = 8 * UM
 MIN_SLIT_LENGTH = 4 * UM
 VIA_CLEARANCE   = 1.5 * UM
+LABEL_CLEARANCE = 2 * UM
 ENCLOSURE       = 1 * UM
 MAX_WIDTH       = 30 * UM
 PLATE           = 35 * UM
@@ -44,16 +47,34 @@ if metal.is_empty():
 
 # Collectors
 # Every stretch of TopMetal2 wider than 30 um is a collector running east to
-# west. One row of slits runs along its middle, clear of the TopVia2 arrays
-# that join it to the TopMetal1 straps below.
+# west. Two rows of slits run 8 um either side of its middle, clear of the
+# TopVia2 arrays that join it to the TopMetal1 straps below and of the
+# labels on its centre line.
 wide = metal.sized(-MAX_WIDTH // 2).sized(MAX_WIDTH // 2)
 keep_out = vias.sized(int(VIA_CLEARANCE))
+
+# The taps' labels sit at the middle of their pins, on the collector's
+# centre line: a label over a slit lands on no metal, and LVS then finds
+# the port on no net.
+labels = db.Region()
+texts = top.begin_shapes_rec(layout.layer(*TOPMETAL2_TEXT))
+while not texts.at_end():
+    if texts.shape().is_text():
+        position = texts.trans() * texts.shape().text_pos
+        labels.insert(db.Box(position.x - LABEL_CLEARANCE, position.y - LABEL_CLEARANCE,
+                             position.x + LABEL_CLEARANCE, position.y + LABEL_CLEARANCE))
+    texts.next()
+if labels.is_empty():
+    fail("no TopMetal2 label found")
+keep_out += labels
 slits = db.Region()
 for polygon in wide.each():
     box = polygon.bbox()
     center_y = (box.bottom + box.top) // 2
     reach = db.Box(box.left - MAX_WIDTH, box.bottom - MAX_WIDTH, box.right + MAX_WIDTH, box.top + MAX_WIDTH)
-    band = db.Region(db.Box(box.left, center_y - SLIT_HEIGHT // 2, box.right, center_y + SLIT_HEIGHT // 2))
+    band = db.Region()
+    for row_y in (center_y - ROW_OFFSET, center_y + ROW_OFFSET):
+        band.insert(db.Box(box.left, row_y - SLIT_HEIGHT // 2, box.right, row_y + SLIT_HEIGHT // 2))
     band &= (metal & db.Region(reach)).sized(-ENCLOSURE)
     band -= keep_out & db.Region(reach)
     for piece in band.merged().each():
@@ -78,6 +99,8 @@ if not rest.is_empty():
     fail(f"{rest.count()} places still wider than 30 um without a slit: {boxes}")
 if not (slits & vias.sized(int(VIA_CLEARANCE) - 1)).is_empty():
     fail("a slit lies within 1.5 um of TopVia2")
+if not (slits & labels).is_empty():
+    fail("a slit lies under a label")
 
 # Slt.i: 6% of slit in every plate over 35 um square
 plates = metal.sized(-PLATE // 2).sized(PLATE // 2)
