@@ -44,7 +44,8 @@ the release of ``rst_n``.
 =======
 
 Each rail is fed at five taps on TopMetal2 along the north edge, from the chip
-grid. TopMetal2 carries power only inside the block, and signals route up to
+grid. A tap is a 40 by 40 um pin on the rail's collector, placed on the 5 nm
+grid, with its label at its centre. TopMetal2 carries power only inside the block, and signals route up to
 TopMetal1. The static IR drop is budgeted at 0.8% of the supply in the top and
 0.8% in each partition at full-load power, so the chip grid must hold its own
 drop to the taps within 0.4% at 1.25 times that power to meet the 2% limit.

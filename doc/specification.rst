@@ -430,7 +430,10 @@ per rail. The supply enters from five taps per rail on TopMetal2 along the
 north edge. TopMetal2 runs horizontally, so the current for the south band
 (about 47 mA per rail) reaches it only on TopMetal1, in the channels, at the die
 edges and in the partitions' feed-through columns. A TopMetal2 collector of
-about 40 um per rail along the north edge spreads the taps' current.
+about 40 um per rail along the north edge spreads the taps' current. Because
+the kit allows TopMetal2 wider than 30 um only with slits, each collector has
+two rows of 18 by 4 um slits, 8 um either side of its centre line, which
+keeps the taps' labels and the TopVia2 arrays clear.
 
 7 Test
 ======

@@ -121,3 +121,36 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 router markers; one open net (IR without the partitions)
      - 81.1% of 4990 x 1225 um
      - top_second_route.rst
+   * - carrier-fill
+     - 8cd5558
+     - bsm_carrier
+     - GDS and full sign-off
+     - \+0.318
+     - 0
+     - \+0.020
+     - 0
+     - 1 (TM2.c)
+     - 54.0% of 1190 x 794 um
+     - carrier_route.rst
+   * - top-route4
+     - 8cd5558
+     - bsm_top
+     - GDS and sign-off, stopped by lack of memory before DRC ended
+     - \+0.124
+     - 0
+     - \+0.062
+     - 0
+     - 0 router markers, no open net; LVS failed at the taps' labels (first slit pattern)
+     - 81.1% of 4990 x 1225 um
+     - top_closure.rst
+   * - top-route4-lvs, -ir, -drc
+     - ce97ec4
+     - bsm_top
+     - LVS, power and IR, DRC alone on the GDS with the final slits
+     - \-
+     - \-
+     - \-
+     - \-
+     - LVS open only on the partition; DRC_RUNS_ROW
+     - 81.1% of 4990 x 1225 um
+     - top_closure.rst
