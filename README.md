@@ -8,26 +8,31 @@ for the LDPC decoder, with in-band configuration, memory BIST and a JTAG TAP.
 
 ![Routed top level: four carrier partitions along the north edge, the logic band below them and the five codeword-buffer SRAMs along the south-east edge](runs/bsm_top_routed.png)
 
-*Routed top level with fill (run top-route2, commit 8e0c570; `runs/top_second_route.rst`): the four carrier partitions along the north edge with the top's TopMetal1 straps in their feed-through columns, the logic band below them and the five codeword-buffer SRAMs along the south edge.*
+*Routed top level with fill and collector slits (commit ce97ec4, the GDS of runs top-route4 and top-route4-lvs; `runs/top_closure.rst`): the four carrier partitions along the north edge with the top's TopMetal1 straps in their feed-through columns, the logic band below them and the five codeword-buffer SRAMs along the south edge.*
 
-The design is **not signed off**. Both levels are routed, streamed to GDS and
-through whole sign-off runs. The partition's run is OPEN, with only its DRC
-(TopMetal2 density, which only the top's layer can meet) open. The top's
-second routed build (commit 8e0c570, run top-route2) meets setup and hold in
-every mode and corner at sign-off (+0.124 ns and +0.062 ns), with no router
-marker, no slew, capacitance or fanout miss and no clock miss; its sign-off
-run still failed on one open H-tree net, one net over an antenna ratio and
-VSS IR drop 0.825% against 0.8% (`runs/top_second_route.rst`). The ECO stage
-of commit 2b3ce9d joins the band's supply straps to the columns' straps and
-routes open nets again: in its sign-off run without DRC (top-route3) timing
-is unchanged and the H-tree net stayed open and the antenna net over its
-ratio; a run of power and IR on it with the partition's run in place read
-VDD 0.41% and VSS 0.42%. Open by design or by limit: the 76
-top ports that run straight into the partitions' pins and the partition shown
-clean only by a PASS of its own run. The top's whole DRC (3.3 hours) found the
-slot rule on both 40 um TopMetal2 collectors, the partitions' TopMetal1 fill
-2.1 um from the top's column straps, the supply taps off the 5 nm grid, the
-open net's stub, and off-grid pins inside the partitions' turned SRAMs. Every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed and streamed to GDS.
+The partition's whole sign-off run is OPEN, with only its TopMetal2 density
+(TM2.c) open, which only the top's layer can meet. The top's build of commit
+8cd5558 (`runs/top_closure.rst`) meets setup and hold in every mode and
+corner at sign-off (+0.124 ns and +0.062 ns), with every net routed and
+extracted, no net over its antenna ratio and IR drop of 0.41% (VDD) and 0.42%
+(VSS). Its whole sign-off run (top-route4) was stopped by lack of memory after
+every check but DRC had reported; it also failed LVS at eight supply taps,
+whose labels the first pattern of collector slits covered. On the GDS with the
+final slits (commit ce97ec4, the same GDS apart from the slit layer) LVS is
+open only on the partition, which nothing shows clean while its own run is
+OPEN. The DRC of that GDS ran on its own (top-route4-drc) and had not ended
+when this was written: the density, extra1 and extra4 decks ended with no item, and the decks that hold the
+rules fixed in this build had not. On that GDS the slit script's own checks
+and `make check-pin-grid` pass. The last whole run of the top with DRC is top-route2
+(8e0c570, `runs/top_second_route.rst`). The flat timing of both levels meets
+setup and hold in every mode and corner and the insertion limit (3.265 ns),
+but the skew over every clock sink is 1.429 ns against 0.8 ns, set by the
+top's SRAM clock pins, about 1 ns ahead of their registers (the registers
+alone spread 0.496 ns). Also open: the 76 top ports that run straight into the
+partitions' pins, the kit SRAM's own off-grid pins inside the partitions, and
+the instance counts above the plan. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -40,19 +45,20 @@ records are in `runs/`.
 | Phase loop latency | at most 6 cycles | 5, asserted | `bsm_carrier:+test=latency` in `make test`, db16527 |
 | LMS latency | at most 9 cycles | 8, asserted | `bsm_carrier:+test=latency` in `make test`, db16527 |
 | Bench runs | all pass | 9 of 9 carrier, 12 of 12 top | `make test`, db16527 |
-| Mutants caught | sign-off bars | both levels pass their bars; survivors argued in `runs/mutants.rst` | whole sign-off runs, 010d28e and 8e0c570 |
+| Mutants caught | sign-off bars | both levels pass their bars; survivors argued in `runs/mutants.rst` | whole sign-off runs carrier-fill and top-route4, 8cd5558 |
 | Line and branch coverage | 90% | carrier 99.7% and 99.4%, top 98.8% and 96.6% | `signoff --only coverage`, 1deea04 |
 | Placed instances, partition | about 18,000 | 29,224 routed with `NTAPS` = 3 (open) | carrier-route, 010d28e |
-| Utilization, partition and top | about 54% (partition) | 54.0% and 81.1% (top, partitions counted as macros) | carrier-route 010d28e, top-route2 8e0c570 |
-| Setup and hold after routing, every mode and corner | met | partition setup +0.318 ns, hold +0.020 ns; top setup +0.124 ns, hold +0.062 ns | whole sign-off runs, 010d28e and 8e0c570 |
+| Placed instances, top | about 15,000 | 28,072 routed, of them 1,585 antenna diodes and 920 clock leveling stages; fill and decap not counted (open) | build of 8cd5558 |
+| Utilization, partition and top | about 54% (partition) | 54.0% and 81.1% (top, partitions counted as macros) | carrier-route 010d28e, top-route4 8cd5558 |
+| Setup and hold after routing, every mode and corner | met | partition setup +0.318 ns, hold +0.020 ns; top setup +0.124 ns, hold +0.062 ns; flat across both levels setup +0.124 ns, hold +0.020 ns (`make flat-timing`) | whole sign-off runs carrier-fill and top-route4, 8cd5558; flat timing on the same build |
 | Partition clock tree | 2.0 ns insertion, 0.35 ns skew | 1.60 ns, 0.240 ns | carrier-route, 010d28e |
-| Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | not measured flat on 8e0c570 (one open H-tree net stops the script); the top's own registers 2.770 to 3.201 ns, skew 0.432 ns (slow, extracted, flow report) | top-route2, 8e0c570 |
-| Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top VDD 0.79%, VSS 0.825% (open); with the ECO's strap joins VDD 0.41%, VSS 0.42% | whole sign-off runs 010d28e and 8e0c570; power and IR run on 2b3ce9d |
-| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 1.587%, VSS 1.372% (`make check-ir-scaled`) | whole sign-off runs, 010d28e and 8e0c570 |
-| Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 183.7 um, 1.56% (`make check-physical`) | carrier-route 010d28e, top-route2 8e0c570 |
-| Decap in half of the free row area | 50% | partition 90.4%, top 95.8% | carrier-route 010d28e, top-route2 8e0c570 |
-| Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | carrier-route 010d28e, top-route2 8e0c570 |
-| DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one rule (TopMetal2 density, open); top LVS one open H-tree net and the partition not shown clean, antenna one net at 252.6 against 200, DRC Slt.c.TM2 (collectors), TM1Fil.c (partition fill by the column straps), off-grid tap and SRAM pins, M4.d (open net) | whole sign-off runs, 010d28e and 8e0c570 |
+| Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | 3.265 ns; skew over every sink 1.429 ns (open), set by the top's SRAM clock pins at 1.836 ns; registers alone 0.496 ns; partition pins within 0.017 ns (`make flat-timing`, slow corner) | flat timing on the build of 8cd5558 |
+| Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top VDD 0.41%, VSS 0.42% | whole sign-off runs carrier-fill and top-route4, 8cd5558 |
+| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 1.113%, VSS 0.865% (`scripts/check_ir_scaled.py`, as `make check-ir-scaled` runs it) | carrier-fill 8cd5558 and top-route4-ir ce97ec4 |
+| Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 183.7 um, 1.56% (`make check-physical`) | carrier-route 010d28e, top-route4 8cd5558 |
+| Decap in half of the free row area | 50% | partition 90.4%, top 95.6% | carrier-route 010d28e, top-route4 8cd5558 |
+| Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | carrier-route 010d28e, top-route4 8cd5558 |
+| DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one rule (TopMetal2 density, open); top antenna clean, LVS open only on the partition not shown clean (top-route4-lvs), DRC of the final GDS not ended (density, extra1 and extra4 clean so far); last whole DRC in top-route2 (8e0c570) | whole sign-off runs carrier-fill and top-route4, 8cd5558; top-route4-lvs and top-route4-drc, ce97ec4 |
 | Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, fae3c81 |
 
 ## RTL freeze
@@ -75,16 +81,17 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make carrier-place`, `make top-place` | Synthesis, floorplan, scan, grid and placement of a level (`-synth`, `-floorplan`, `-scan`, `-grid`, `-global`, `-stitch`, `-place`, `-timing`, `-check` for one stage) |
 | `make carrier-route`, `make carrier-gds`, `make carrier-picture` | Spare cells, clock tree, routing, antenna repair, fill and GDS of the partition, and its picture |
 | `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
-| `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale and routes the changed nets again |
+| `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale, routes the changed and open nets again, joins the router's gaps and puts the supply taps on the 5 nm grid; `top-gds` draws the collectors' slits into the GDS |
 | `make signoff` | Both levels rebuilt to GDS, `signoff run` on each, then every own check below; fails at the end if any failed |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing of the top with its four partitions in sta, every mode at the slow and fast corners, with insertion from the corner pin and skew across all partitions; and the script shown failing on a bad two-level case |
 | `make scan-shift-carrier`, `make scan-shift-top`, `make scan-shift-bad` | Shift simulation through every scan chain of a final netlist, and the check shown failing on spoiled netlists |
 | `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
+| `make check-pin-grid`, `make check-pin-grid-bad` | Every pin vertex of the top's GDS outside the kit's SRAM layouts on the 5 nm grid, standing in for the sign-off's off-grid items inside the kit's SRAMs; and the check shown failing on a generated bad layout |
 | `make xcheck`, `make xcheck-bad` | Four-state Icarus simulation of both levels' RTL in which no control output may be unknown after reset, and the same check shown failing on a patched copy |
 | `make model` | Murphi models of the alignment and ratio-change protocol (outside CI; needs Debian's `rumur`) |
 | `python3 model/gen_carrier_vectors.py` | Regenerates the carrier bench's vectors in `tests/cases/carrier` |
 
-`.ci/run` runs `make test`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad`) on a clean clone, in 12 to 25 minutes. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
+`.ci/run` runs `make test`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad` and `make check-pin-grid-bad`) on a clean clone, in 12 to 25 minutes. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
 
 ## Layout of the repository
 
