@@ -128,7 +128,7 @@ DRC of the final GDS
 The DRC of the GDS with the final slits ran on its own (``signoff run
 signoff/bsm_top.toml --only drc -j 6``, run top-route4-drc). Its decks take
 over three hours, one core each, and the run had not ended when this record
-was written. The decks that had ended:
+was written. Its decks then stood as follows.
 
 .. code-block:: text
 
