@@ -151,6 +151,6 @@ area over the core. A dash means that the run did not measure the figure.
      - \-
      - \-
      - \-
-     - LVS open only on the partition; DRC not ended (density, extra1 and extra4 clean)
+     - LVS open only on the partition; DRC not ended (density, wells, extra1, extra2 and extra4 clean)
      - 81.1% of 4990 x 1225 um
      - top_closure.rst

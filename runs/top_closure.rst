@@ -133,13 +133,13 @@ was written. Its decks then stood as follows.
 .. code-block:: text
 
    density  no item
+   wells    no item
    extra1   no item
+   extra2   no item
    extra4   no item
-   wells    not ended
    front    not ended
    back     not ended
    extra0   not ended
-   extra2   not ended
    extra3   not ended
    extra5   not ended
 

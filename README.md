@@ -22,7 +22,7 @@ whose labels the first pattern of collector slits covered. On the GDS with the
 final slits (commit ce97ec4, the same GDS apart from the slit layer) LVS is
 open only on the partition, which nothing shows clean while its own run is
 OPEN. The DRC of that GDS ran on its own (top-route4-drc) and had not ended
-when this was written: the density, extra1 and extra4 decks ended with no item, and the decks that hold the
+when this was written: the density, wells, extra1, extra2 and extra4 decks ended with no item, and the decks that hold the
 rules fixed in this build had not. On that GDS the slit script's own checks
 and `make check-pin-grid` pass. The last whole run of the top with DRC is top-route2
 (8e0c570, `runs/top_second_route.rst`). The flat timing of both levels meets
@@ -58,7 +58,7 @@ records are in `runs/`.
 | Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 183.7 um, 1.56% (`make check-physical`) | carrier-route 010d28e, top-route4 8cd5558 |
 | Decap in half of the free row area | 50% | partition 90.4%, top 95.6% | carrier-route 010d28e, top-route4 8cd5558 |
 | Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | carrier-route 010d28e, top-route4 8cd5558 |
-| DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one rule (TopMetal2 density, open); top antenna clean, LVS open only on the partition not shown clean (top-route4-lvs), DRC of the final GDS not ended (density, extra1 and extra4 clean so far); last whole DRC in top-route2 (8e0c570) | whole sign-off runs carrier-fill and top-route4, 8cd5558; top-route4-lvs and top-route4-drc, ce97ec4 |
+| DRC, LVS, antenna with IHP fill | clean | partition LVS and antenna clean, DRC one rule (TopMetal2 density, open); top antenna clean, LVS open only on the partition not shown clean (top-route4-lvs), DRC of the final GDS not ended (density, wells, extra1, extra2 and extra4 clean so far); last whole DRC in top-route2 (8e0c570) | whole sign-off runs carrier-fill and top-route4, 8cd5558; top-route4-lvs and top-route4-drc, ce97ec4 |
 | Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, fae3c81 |
 
 ## RTL freeze
