@@ -200,6 +200,41 @@ foreach gate [$block getInsts] {
     }
 }
 puts "clock gates: $clones copies for other regions"
+
+# A gate placed among its registers can stand hundreds of microns from the
+# cell that drives its enable, which the placer had put beside the gate: on
+# the top of ff2c6c3 a sg13g2_nor4_1 drove 250 um of wire to one receive
+# entry's gate in 1.21 ns, and the enable missed the gate's setup check by
+# 0.30 ns after routing. Each gate more than 100 um from its enable's
+# driver gets a buffer beside that driver, which drives the long wire.
+set enable_buffers 0
+set enable_master  [$db findMaster sg13g2_buf_4]
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} continue
+    set pin [$gate findITerm GATE]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [center [$driver getBBox]] driver_x driver_y
+    lassign [center [$pin getBBox]] gate_x gate_y
+    if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= 100.0} continue
+    set name   clock_enable_[incr enable_buffers]
+    set buffer [odb::dbInst_create $block $enable_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $pin connect $output
+    $buffer setLocation [expr {round($driver_x * $dbu)}] [expr {round($driver_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+}
+puts "clock gates: $enable_buffers enable buffers beside drivers more than 100 um away"
 if {[llength [$root_net getITerms]] != 1} {
     error "the clock root net keeps [llength [$root_net getITerms]] pins"
 }
@@ -628,10 +663,13 @@ puts "balance: $added delay stages ahead of the taps and partition pins"
 # The tree builder hangs each SRAM's clock pins high on its tap's tree,
 # about 1 ns ahead of its interface registers, and the skew over every sink
 # read 1.429 ns against 0.8 ns. Each SRAM's clock pins on one net get a chain
-# of buffer stages above their pin edge, until they arrive 0.68 ns before
-# the latest registers. That lead keeps about as much margin on the skew as
-# on the read paths, which had +0.87 ns with the early clock.
-set sram_lead 0.68
+# of buffer stages above their pin edge, until they arrive about 0.58 ns
+# before the latest registers on this placed estimate. With a lead of 0.68
+# the stages (about 0.1 ns each, rounded) gave 0.74 to 0.79 ns here and
+# 0.832 ns after routing (top of ff2c6c3: skew over every sink 0.833 ns);
+# the read paths then had +0.479 ns, so the shorter lead leaves them about
+# +0.3 ns.
+set sram_lead 0.58
 set latest    [tcl::mathfunc::max {*}[dict values [register_latencies]]]
 foreach pin $partition_pins {
     set latest [expr {max($latest, [latency [[$pin getInst] getName]/core_clk] + $partition_insertion)}]

@@ -160,7 +160,15 @@ for {set step 0} {$step < 3} {incr step} {
     }
 }
 puts "eco: $upsized drivers upsized for their capacitance limit"
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp -repair_tns 100
+# Setup is repaired by sizing alone. A move that connects pins anew (pin
+# swaps, buffers, clones, buffer removal) leaves the nets it touches
+# without their extracted wires in this session, and the repair then
+# times them as if they had none: on the top of ff2c6c3 it read +0.083 ns
+# after six resizes and a pin swap, and the routed ECO read -0.304 ns at
+# the same clock gate, whose sg13g2_nor4_1 it had not sized. A resized cell
+# keeps its nets' extracted wires, so this view holds until routing.
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp -repair_tns 100 \
+    -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
