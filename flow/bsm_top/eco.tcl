@@ -160,6 +160,50 @@ for {set step 0} {$step < 3} {incr step} {
     }
 }
 puts "eco: $upsized drivers upsized for their capacitance limit"
+
+# A macro's output has no stronger size. The kit's SRAM data outputs allow
+# 64 fF, and on the top of 8c2833b one of them (B_DOUT[21] of u_sram2)
+# drove 67 fF, a register 25 um away and another 200 um east, which
+# repair_design left. Each macro output still over its limit gets a buffer
+# beside its pin, just beyond the macro's keep-out, which drives the net's
+# loads; detailed placement finds it a site.
+set macro_buffers 0
+foreach pin [capacitance_violators] {
+    set name [string map {\\ {}} $pin]
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [file tail $name]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set net    [$iterm getNet]
+    set loads  [lmap load [$net getITerms] {expr {$load ne $iterm ? $load : [continue]}}]
+    set box    [$iterm getBBox]
+    set macro  [$inst getBBox]
+    set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+    set offset [expr {round(12.0 * $dbu)}]
+    if {[$box yMax] >= [$macro yMax]} {
+        set y [expr {[$macro yMax] + $offset}]
+    } elseif {[$box yMin] <= [$macro yMin]} {
+        set y [expr {[$macro yMin] - $offset}]
+    } else {
+        error "eco: macro pin $name is on neither the north nor the south edge"
+    }
+    set buffer_name eco_macro_buffer_[incr macro_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $buffer_name]
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    foreach load $loads {
+        $load disconnect
+        $load connect $output
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $name buffered by $buffer_name for its capacitance limit"
+}
 # Setup is repaired by sizing alone. A move that connects pins anew (pin
 # swaps, buffers, clones, buffer removal) leaves the nets it touches
 # without their extracted wires in this session, and the repair then
