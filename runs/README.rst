@@ -198,3 +198,14 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 router markers, no open net, no antenna violation; DRC not run
      - 81.2% of 4990 x 1225 um
      - top_north_rows.rst
+   * - top-enable
+     - 144818b
+     - bsm_top
+     - GDS with enable buffers, SRAM lead 0.58 ns and the SRAM output buffer; whole sign-off, SIGNOFF PASS
+     - \+0.160
+     - 0
+     - \+0.036
+     - 0
+     - 0 on every deck (partitions as passing black boxes)
+     - 81.2% of 4990 x 1225 um
+     - top_gate_enable.rst

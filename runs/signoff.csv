@@ -15,16 +15,16 @@ bsm_carrier,timed_endpoints,19274
 bsm_carrier,wire_length_um,1.12802e+06
 bsm_top,bench_cycles,4313
 bsm_top,bench_llrs_per_cycle,32
-bsm_top,cell_area_um2,563607
+bsm_top,cell_area_um2,569433
 bsm_top,core_area_um2,6.11086e+06
 bsm_top,die_area_um2,6.28705e+06
 bsm_top,excepted_endpoints,19800
 bsm_top,exceptions,36
-bsm_top,hold_slack_ns,0.062132
+bsm_top,hold_slack_ns,0.03597
 bsm_top,max_delays_ns,20.018
 bsm_top,period_ns,7.518
-bsm_top,power_mw,243.596
-bsm_top,setup_slack_ns,0.124222
+bsm_top,power_mw,243.983
+bsm_top,setup_slack_ns,0.159933
 bsm_top,synth_cells,18752
-bsm_top,timed_endpoints,59622
-bsm_top,wire_length_um,2.48112e+06
+bsm_top,timed_endpoints,59606
+bsm_top,wire_length_um,2.48001e+06
