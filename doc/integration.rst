@@ -13,15 +13,15 @@ into 5-bit LLRs. The top aligns the four carriers on their frame markers, sends
 configuration decoder, memory BIST and a JTAG TAP. The die is 5,009.76 by
 1,254.96 um, with the four partitions (1,209.6 by 808.92 um each) in a row along
 the north edge. Ports, registers and packet formats are given in the BSM
-interface and register reference. The block is not signed off, and its open
-items are listed in the README and in ``signoff/pending``.
+interface and register reference. The block is not signed off: each level
+has passed its whole sign-off, but not yet in one ``make signoff`` from a
+clean checkout, and release 1.0 has not been made (README).
 
 ``make handoff`` copies the views of both levels into ``build/handoff/``, checks
 each one and lists every file with its size and SHA-256 in ``MANIFEST.txt``. The
-current set comes from the build of commit 8cd5558. The top's GDS is that of
-commit ce97ec4, which differs from the build's only in the collector slits. The
-views are listed below, where ``<level>`` is ``bsm_top`` or ``bsm_carrier`` and
-``<corner>`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+current set comes from the build of commit 144818b (run top-enable), whose
+partition is that of commit 8cd5558. The views are listed below, where
+``<level>`` is ``bsm_top`` or ``bsm_carrier`` and ``<corner>`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 
 ===========================================  ===============================================
 Path under ``build/handoff/``                Content
@@ -58,31 +58,31 @@ used.
 The insertion from the corner pin to every sink is limited to 5.1 ns and the
 skew over every sink to 0.8 ns, so that the chip clock can balance the block
 against the LDPC decoder. The figures of the current build are listed below.
-They were measured by ``make flat-timing`` on the build of commit 8cd5558, with
-the four partitions in the session and each arrival taken midway between early
-and late.
+They were measured by ``make flat-timing`` on the build of commit 144818b (run
+top-enable), with the four partitions in the session and each arrival taken
+midway between early and late.
 
 =======================================  =================  =================  ========
 Figure                                   Slow corner        Fast corner        Limit
 =======================================  =================  =================  ========
-Insertion to the latest sink             3.265 ns           1.444 ns           5.1 ns
-Late arrival at the latest sink          3.428 ns           1.516 ns
-Earliest sink (codeword SRAM clock pin)  1.836 ns           0.817 ns
-Skew over every sink                     1.429 ns (open)    0.626 ns           0.8 ns
-Skew over the registers alone            0.496 ns           0.218 ns
-Mean arrival, top's registers            3.025 ns           1.334 ns
-Mean arrival, partitions' registers      3.040 ns           1.358 ns
-Partition clock pins                     1.579 to 1.595 ns  0.707 to 0.719 ns  2.8 ns
+Insertion to the latest sink             3.315 ns           1.470 ns           5.1 ns
+Late arrival at the latest sink          3.481 ns           1.543 ns
+Earliest sink (codeword SRAM clock pin)  2.574 ns           1.137 ns
+Skew over every sink                     0.741 ns           0.333 ns           0.8 ns
+Skew over the registers alone            0.473 ns           0.219 ns
+Mean arrival, top's registers            3.075 ns           1.358 ns
+Mean arrival, partitions' registers      3.103 ns           1.384 ns
+Partition clock pins                     1.612 to 1.740 ns  0.720 to 0.775 ns  2.8 ns
 Skew inside each partition               0.240 ns           0.096 ns           0.35 ns
 =======================================  =================  =================  ========
 
-The skew over every sink is over its limit at the slow corner and stays open in
-``signoff/pending``. It is set by the five codeword-buffer SRAMs, whose clock
-pins are reached about 1 ns ahead of their interface registers. Setup and hold
-are met with this tree in every mode and corner (setup +0.124 ns, hold
-+0.020 ns, flat timing of the same build). The port budgets of section 5 are
-counted from the block's mean register arrival, so the chip's registers at the
-far end of a port should see ``core_clk`` at that time.
+The earliest sinks are the five codeword-buffer SRAMs, whose clock pins are
+delayed by buffer stages to 0.741 ns ahead of the latest register, so
+that their read paths keep their margin. Setup and hold are met with this
+tree in every mode and corner (setup +0.144 ns, hold +0.020 ns, flat timing of
+the same build). The port budgets of section 5 are counted from the block's
+mean register arrival, so the chip's registers at the far end of a port
+should see ``core_clk`` at that time.
 
 The partition's mean insertion, from its ``core_clk`` pin to its registers, is
 written beside each of its Liberty views. The values below come from the
@@ -165,13 +165,13 @@ what is left for the chip grid are listed below.
 =============================  ========  ========  ===============================
 Drop                           VDD       VSS       Run, commit
 =============================  ========  ========  ===============================
-Top, at the workload           0.41%     0.42%     top-route4, 8cd5558
-Both levels, 1.25 x full load  1.113%    0.865%    carrier-fill 8cd5558 and
-                                                   top-route4-ir ce97ec4
-Left for the chip grid         0.887%    1.135%    2% less both levels
+Top, at the workload           0.42%     0.43%     top-enable, 144818b
+Both levels, 1.25 x full load  1.127%    0.877%    carrier-pass 82cc890 and
+                                                   top-enable 144818b
+Left for the chip grid         0.873%    1.123%    2% less both levels
 =============================  ========  ========  ===============================
 
-The chip grid may therefore drop at most 0.887% on ``VDD`` and 1.135% on
+The chip grid may therefore drop at most 0.873% on ``VDD`` and 1.123% on
 ``VSS`` between its supply and the taps at 1.25 times full load. The analysis
 does not count the section of the collectors that the slits take away (about
 20% where a slit stands), because the database holds no slits.
@@ -225,7 +225,7 @@ is open and ``core_clk`` runs at 40 ns (25 MHz), while the TAP's chain shifts on
 ``tck`` (50 ns). In capture ``scan_en`` is low, ``test_mode`` high and
 ``core_clk`` at 7.518 ns. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 21 chains are listed below, with the lengths that ``make scan-shift-top``
-found in the final netlists of the build of commit 8cd5558.
+found in the final netlists of the build of commit 144818b (run top-enable).
 
 ============  ==============================  ========  =====  ============
 Chain         Registers                       Clock     Flops  Shift cycles
@@ -240,8 +240,8 @@ Chain 20 holds flops on both edges of ``tck``, so ``scan_out[20]`` follows
 ``scan_in[20]`` after 154 cycles. The spare-cell flops are not on the chains.
 ``make scan-shift-carrier`` and ``make scan-shift-top`` shift a pattern through
 every chain of the final netlists in simulation. All 4 chains of the partition
-pass (run carrier-route, commit 010d28e), and all 21 of the top (run top-route4,
-commit 8cd5558).
+pass (run carrier-route, commit 010d28e), and all 21 of the top (run top-enable,
+commit 144818b).
 
 6.2 Memory BIST
 ---------------
@@ -282,8 +282,8 @@ write that sets CTRL bit 0 while BIST runs is refused and sets the sticky flag
 ``write_reject``. A core reset aborts BIST.
 
 ``make bist-final`` simulates BIST on the final netlists of both levels, the
-top's through the TAP with all 13 SRAMs. On the build of commit 8cd5558 every
-SRAM passed, starting from random and from all-one flops and memories. The
+top's through the TAP with all 13 SRAMs. On the build of commit 144818b (run
+top-enable) every SRAM passed, starting from random and from all-one flops and memories. The
 top's done bit was read 2,814 ``core_clk`` cycles after the request, and the
 partition's BIST alone ends 2,567 cycles after its start.
 
@@ -311,15 +311,15 @@ tie_high  ``sg13g2_tiehi``    1
 Every flop of a level must lie within 200 um of a spare cell of its own level,
 counted as x plus y between cell centres, and the groups take about 1.5% of
 the cell area. The figures of each level are listed below. They were measured
-by ``make check-physical`` in runs carrier-route (commit 010d28e) and top-route4
-(commit 8cd5558), and the hand-off map gives the same.
+by ``make check-physical`` in runs carrier-route (commit 010d28e) and top-enable
+(commit 144818b), and the hand-off map gives the same.
 
 ===============  ======  =====  =====  ================  =========
 Level            Groups  Cells  Flops  Largest distance  Share of
                                        to a spare        cell area
 ===============  ======  =====  =====  ================  =========
 ``bsm_carrier``  28      336    1,504  166.7 um          1.49%
-``bsm_top``      45      540    4,650  183.7 um          1.56%
+``bsm_top``      43      516    4,650  181.9 um          1.48%
 ===============  ======  =====  =====  ================  =========
 
 A metal-only fix takes cells from the group nearest the logic to be changed. It

@@ -421,7 +421,10 @@ The trunk and H-tree are placed buffers (``sg13g2_buf_16``) at most 700 um
 apart, with wires of double width and spacing. Each of the four leaves drives
 one partition's clock pin and a tap for the top's registers in the quarter of
 the band below that partition. A clock gate whose registers lie in several
-quarters is cloned, one copy a quarter. Below the taps the tree builder
+quarters is cloned, one copy a quarter, and every gate or copy is placed among
+its registers. A gate that then stands more than 100 um from the cell driving its
+enable gets a buffer beside that cell, so that the enable's long wire does not
+hang on a weak gate. Below the taps the tree builder
 clusters at most 8 sinks. Every group of registers (those behind one clock gate
 or on one leaf net) is then delayed by buffers until it comes within one stage
 of the latest group, and each tap or partition pin is delayed until the top's
@@ -432,10 +435,11 @@ for this purpose.
 The tree builder hangs each SRAM's clock pins high on its quarter's tree,
 about 1 ns ahead of the SRAM's interface registers, which puts the skew over
 every sink far over its limit. Each SRAM's clock pins therefore get a chain of
-buffer stages placed above their pin edge, until they arrive 0.68 ns (placement
-estimate at the slow corner) before the latest register. That lead splits the
-remaining margin about equally between the skew limit and the SRAMs' read
-paths, from the SRAM's clock to the interface registers. The later clock takes
+buffer stages placed above their pin edge, until they arrive 0.58 ns (placement
+estimate at the slow corner, in whole stages of about 0.1 ns) before the latest
+register. After routing the lead comes out about 0.1 ns longer (0.741 ns in the
+build of commit 144818b), which leaves margin both on the skew limit and on the
+SRAMs' read paths, from the SRAM's clock to the interface registers. The later clock takes
 hold margin from the SRAMs' inputs, which hold repair restores with buffers at
 those pins.
 
