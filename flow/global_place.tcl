@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# global_place.tcl : port buffers and timing-driven global placement
+# global_place.tcl : partition port buffers and timing-driven global placement
 # ---------------------------------------------------------------------------
 source flow/setup.tcl
 read_db $build_dir/4_grid.odb
@@ -7,23 +7,9 @@ source flow/settings.tcl
 source flow/constraints.tcl
 
 # Port buffers
-# A port wired straight to a partition's pin keeps no buffer of its own at
-# the top: the partition's port buffer stands at that pin, and the top has no
-# rows beside the partition row.
+# Every port gets a buffer of its own (the top, whose ports may run into a
+# partition's pin, has a script of its own: bsm_top/global_place.tcl).
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-set straight {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    set loads  [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength [$input getBTerms]] && [llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
-        lappend straight [$inst getName]
-    }
-}
-if {[llength $straight]} {
-    remove_buffers {*}$straight
-}
 
 # Placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
