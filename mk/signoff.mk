@@ -13,8 +13,9 @@
 # SIGNOFF_JOBS is the cores of each sign-off run. The top's DRC decks run
 # side by side within it, and their memory grows with their number: a run
 # of the top's decks beside a second DRC run was stopped by the kernel's
-# out-of-memory killer on this machine (47 GB), and four alone passed.
-SIGNOFF_JOBS   ?= 4
+# out-of-memory killer on this machine (47 GB). The top's whole run at six
+# cores used at most 17.2 GB and took 96 minutes (run top-enable).
+SIGNOFF_JOBS   ?= 6
 SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled scan-shift-carrier scan-shift-top \
                   bist-final xcheck handoff
 

@@ -88,7 +88,7 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make carrier-route`, `make carrier-gds`, `make carrier-picture` | Spare cells, clock tree, routing, antenna repair, fill and GDS of the partition, and its picture |
 | `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
 | `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale, routes the changed and open nets again, joins the router's gaps and `top-gds` draws the collectors' slits into the GDS |
-| `make -j 2 signoff THREADS=10` | Both levels rebuilt to GDS, `signoff run --record` on each (the partition's beside the top's flow, at `SIGNOFF_JOBS` cores, 4 by default), then every own check below; fails at the end unless both levels end with SIGNOFF PASS and every own check passes |
+| `make -j 2 signoff THREADS=10` | Both levels rebuilt to GDS, `signoff run --record` on each (the partition's beside the top's flow, at `SIGNOFF_JOBS` cores, 6 by default), then every own check below; fails at the end unless both levels end with SIGNOFF PASS and every own check passes |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing of the top with its four partitions in sta, every mode at the slow and fast corners, with insertion from the corner pin and skew across all partitions; and the script shown failing on a bad two-level case |
 | `make scan-shift-carrier`, `make scan-shift-top`, `make scan-shift-bad` | Shift simulation through every scan chain of a final netlist, and the check shown failing on spoiled netlists |
 | `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
