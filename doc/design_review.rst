@@ -83,8 +83,9 @@ plusargs of the sign-off bench.
      - High
      - Eight 20 um TopMetal1 feed-through columns per rail in each partition
        and a TopMetal2 collector along the north edge.
-     - Sign-off ``ir``: the partition reads 0.115% (run carrier_route); the
-       top is open until it is routed
+     - Sign-off ``ir``: the partition reads 0.115% and the top 0.42% (VDD)
+       and 0.43% (VSS) at the workload; ``make check-ir-scaled`` 1.127% and
+       0.877% for both levels at 1.25 times full load (run closing)
    * - R9
      - A prefetch buffer of four entries against a five-cycle read loop gives
        0.8 rows per cycle.
@@ -95,7 +96,8 @@ plusargs of the sign-off bench.
      - Reset synchronizers on the scan chain reset their regions during shift.
      - Low
      - ``rst_n`` pin replaces their output in ``test_mode``.
-     - Scan shift simulation (open until scan is stitched)
+     - ``make scan-shift-carrier`` and ``make scan-shift-top`` on the final
+       netlists: 4 of 4 and 21 of 21 chains shift (run closing)
    * - L2
      - Multi-bit TAP control and status crossed bit by bit.
      - Low
@@ -116,8 +118,9 @@ plusargs of the sign-off bench.
      - SRAM inputs need about 0.7 ns of hold padding.
      - Low
      - Counted in the instance budget.
-     - Run carrier_route: hold +0.020 ns at the fast corner in the partition
-       (the top is open)
+     - Run carrier_route: hold +0.020 ns at the fast corner in the partition;
+       run closing: hold +0.036 ns at the top's sign-off and +0.020 ns in flat
+       timing across both levels, SRAM inputs included
 
 2 Cases from the second review
 ==============================

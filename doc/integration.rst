@@ -13,14 +13,15 @@ into 5-bit LLRs. The top aligns the four carriers on their frame markers, sends
 configuration decoder, memory BIST and a JTAG TAP. The die is 5,009.76 by
 1,254.96 um, with the four partitions (1,209.6 by 808.92 um each) in a row along
 the north edge. Ports, registers and packet formats are given in the BSM
-interface and register reference. The block is not signed off: each level
-has passed its whole sign-off, but not yet in one ``make signoff`` from a
-clean checkout, and release 1.0 has not been made (README).
+interface and register reference. Both levels pass their whole sign-off in
+one ``make signoff`` from a clean checkout (run closing, commit 3e420c3); the
+README's release section gives the release runs.
 
 ``make handoff`` copies the views of both levels into ``build/handoff/``, checks
 each one and lists every file with its size and SHA-256 in ``MANIFEST.txt``. The
-current set comes from the build of commit 144818b (run top-enable), whose
-partition is that of commit 8cd5558. The views are listed below, where
+current set comes from the closing run (commit 3e420c3), which rebuilt both
+levels from RTL; its netlists, DEF and SPEF equal those of the earlier build
+of commit 144818b (run top-enable). The views are listed below, where
 ``<level>`` is ``bsm_top`` or ``bsm_carrier`` and ``<corner>`` is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 
 ===========================================  ===============================================
@@ -58,8 +59,8 @@ used.
 The insertion from the corner pin to every sink is limited to 5.1 ns and the
 skew over every sink to 0.8 ns, so that the chip clock can balance the block
 against the LDPC decoder. The figures of the current build are listed below.
-They were measured by ``make flat-timing`` on the build of commit 144818b (run
-top-enable), with the four partitions in the session and each arrival taken
+They were measured by ``make flat-timing`` in the closing run (commit
+3e420c3), with the four partitions in the session and each arrival taken
 midway between early and late.
 
 =======================================  =================  =================  ========
@@ -80,13 +81,14 @@ The earliest sinks are the five codeword-buffer SRAMs, whose clock pins are
 delayed by buffer stages to 0.741 ns ahead of the latest register, so
 that their read paths keep their margin. Setup and hold are met with this
 tree in every mode and corner (setup +0.144 ns, hold +0.020 ns, flat timing of
-the same build). The port budgets of section 5 are counted from the block's
+the same run). The port budgets of section 5 are counted from the block's
 mean register arrival, so the chip's registers at the far end of a port
 should see ``core_clk`` at that time.
 
 The partition's mean insertion, from its ``core_clk`` pin to its registers, is
 written beside each of its Liberty views. The values below come from the
-abstract of the routed partition of the build of commit 8cd5558.
+abstract of the routed partition of the closing run (commit 3e420c3), each
+corner written in a session of its own.
 
 =====================  ==============
 Corner                 Mean insertion
@@ -159,15 +161,14 @@ The static IR drop of the block and of the chip grid together must stay within
 2% per rail at 1.25 times full-load power (full load is about 175 mW at the
 typical corner). The block's budget is 0.8% for each level at the workload's
 power. The partition drops 0.115% on its worse rail at the workload (run
-carrier-fill, commit 8cd5558). The top's drop, that of both levels together and
+closing, commit 3e420c3). The top's drop, that of both levels together and
 what is left for the chip grid are listed below.
 
 =============================  ========  ========  ===============================
 Drop                           VDD       VSS       Run, commit
 =============================  ========  ========  ===============================
-Top, at the workload           0.42%     0.43%     top-enable, 144818b
-Both levels, 1.25 x full load  1.127%    0.877%    carrier-pass 82cc890 and
-                                                   top-enable 144818b
+Top, at the workload           0.42%     0.43%     closing, 3e420c3
+Both levels, 1.25 x full load  1.127%    0.877%    closing, 3e420c3
 Left for the chip grid         0.873%    1.123%    2% less both levels
 =============================  ========  ========  ===============================
 
@@ -225,7 +226,7 @@ is open and ``core_clk`` runs at 40 ns (25 MHz), while the TAP's chain shifts on
 ``tck`` (50 ns). In capture ``scan_en`` is low, ``test_mode`` high and
 ``core_clk`` at 7.518 ns. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 21 chains are listed below, with the lengths that ``make scan-shift-top``
-found in the final netlists of the build of commit 144818b (run top-enable).
+found in the final netlists of the closing run (commit 3e420c3).
 
 ============  ==============================  ========  =====  ============
 Chain         Registers                       Clock     Flops  Shift cycles
@@ -240,8 +241,7 @@ Chain 20 holds flops on both edges of ``tck``, so ``scan_out[20]`` follows
 ``scan_in[20]`` after 154 cycles. The spare-cell flops are not on the chains.
 ``make scan-shift-carrier`` and ``make scan-shift-top`` shift a pattern through
 every chain of the final netlists in simulation. All 4 chains of the partition
-pass (run carrier-route, commit 010d28e), and all 21 of the top (run top-enable,
-commit 144818b).
+pass, and all 21 of the top (run closing, commit 3e420c3).
 
 6.2 Memory BIST
 ---------------
@@ -282,8 +282,8 @@ write that sets CTRL bit 0 while BIST runs is refused and sets the sticky flag
 ``write_reject``. A core reset aborts BIST.
 
 ``make bist-final`` simulates BIST on the final netlists of both levels, the
-top's through the TAP with all 13 SRAMs. On the build of commit 144818b (run
-top-enable) every SRAM passed, starting from random and from all-one flops and memories. The
+top's through the TAP with all 13 SRAMs. In the closing run (commit 3e420c3)
+every SRAM passed, starting from random and from all-one flops and memories. The
 top's done bit was read 2,814 ``core_clk`` cycles after the request, and the
 partition's BIST alone ends 2,567 cycles after its start.
 
@@ -311,8 +311,8 @@ tie_high  ``sg13g2_tiehi``    1
 Every flop of a level must lie within 200 um of a spare cell of its own level,
 counted as x plus y between cell centres, and the groups take about 1.5% of
 the cell area. The figures of each level are listed below. They were measured
-by ``make check-physical`` in runs carrier-route (commit 010d28e) and top-enable
-(commit 144818b), and the hand-off map gives the same.
+by ``make check-physical`` in the closing run (commit 3e420c3), and the
+hand-off map gives the same.
 
 ===============  ======  =====  =====  ================  =========
 Level            Groups  Cells  Flops  Largest distance  Share of

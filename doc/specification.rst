@@ -438,7 +438,7 @@ every sink far over its limit. Each SRAM's clock pins therefore get a chain of
 buffer stages placed above their pin edge, until they arrive 0.58 ns (placement
 estimate at the slow corner, in whole stages of about 0.1 ns) before the latest
 register. After routing the lead comes out about 0.1 ns longer (0.741 ns in the
-build of commit 144818b), which leaves margin both on the skew limit and on the
+closing run, commit 3e420c3), which leaves margin both on the skew limit and on the
 SRAMs' read paths, from the SRAM's clock to the interface registers. The later clock takes
 hold margin from the SRAMs' inputs, which hold repair restores with buffers at
 those pins.
@@ -497,21 +497,22 @@ about 23%, but missed the clock by about 0.4 ns before placement, so they
 were not adopted. The estimate is therefore corrected to the built design, as
 the following table shows. Placement adds the port buffers, scan, the clock
 tree and its leveling stages, antenna diodes and repair buffers. Fill and
-decap cells are not counted.
+decap cells are not counted. The measured counts are those of the closing
+run (commit 3e420c3), counted in the final databases.
 
 ==========  ===========  =====================  ================================
 Level       First        Corrected estimate     Measured
             estimate
 ==========  ===========  =====================  ================================
 Partition   18,000       27,000 synthesized     27,042 synthesized,
-                         cells, about 29,000    29,224 placed after routing
+                         cells, about 29,000    29,226 placed after routing
                          placed
 Top         15,000       19,000 synthesized     18,752 synthesized,
-                         cells, about 23,000    about 28,000 placed after
-                         placed before the      routing, of them about 1,600
-                         clock tree             antenna diodes and 1,000 clock
-                                                leveling stages
-Total       87,000       about 139,000 placed   about 145,000 placed
+                         cells, about 23,000    28,718 placed after routing,
+                         placed before the      of them 1,643 antenna diodes
+                         clock tree             and 1,008 clock leveling
+                                                stages
+Total       87,000       about 139,000 placed   145,622 placed
 ==========  ===========  =====================  ================================
 
 The main sizes and the margins they leave are derived in the following table.

@@ -209,3 +209,25 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck (partitions as passing black boxes)
      - 81.2% of 4990 x 1225 um
      - top_gate_enable.rst
+   * - closing (partition)
+     - 3e420c3
+     - bsm_carrier
+     - clean clone, RTL to GDS, whole sign-off and ``--release``, SIGNOFF PASS both
+     - \+0.318
+     - 0
+     - \+0.020
+     - 0
+     - 0 on every deck
+     - 54.0% of 1190 x 794 um
+     - closing.rst
+   * - closing (top)
+     - 3e420c3
+     - bsm_top
+     - clean clone, RTL to GDS in the same ``make signoff``, whole sign-off, SIGNOFF PASS, every own check passing
+     - \+0.160
+     - 0
+     - \+0.036
+     - 0
+     - 0 on every deck (partitions as passing black boxes)
+     - 81.2% of 4990 x 1225 um
+     - closing.rst

@@ -8,22 +8,19 @@ for the LDPC decoder, with in-band configuration, memory BIST and a JTAG TAP.
 
 ![Top level without fill and decap: the four carrier partitions in one row, the logic band with the clock trunk and H-tree in red, and the five codeword-buffer SRAMs along the south edge](runs/bsm_top_overview.png)
 
-*The top level of commit 144818b (run top-enable), drawn from its final database by `make top-overview` without fill, decap and antenna diodes: the partitions `u_carrier0` to `u_carrier3`, the five SRAMs, the band's standard cells (spare cells in blue), the TopMetal1 and TopMetal2 straps, and the clock trunk and H-tree.*
+*The top level of the closing run (commit 3e420c3), drawn from its final database by `make top-overview` without fill, decap and antenna diodes: the partitions `u_carrier0` to `u_carrier3`, the five SRAMs, the band's standard cells (spare cells in blue), the TopMetal1 and TopMetal2 straps, and the clock trunk and H-tree.*
 
-The design is **not signed off**, and release 1.0 has not been made: the
-closing `make signoff` from a clean checkout, which rebuilds both levels from
-RTL and signs off each, has not been run. The partition passes its whole
-sign-off (SIGNOFF PASS, 29 checks, run carrier-pass) and its `--release` run.
-The top, rebuilt from its clock tree on with buffers at the clock gates'
-enables, a shorter SRAM clock lead, a sizing-only setup repair in the ECO and
-a buffer at one SRAM output (run top-enable, commit 144818b,
-`runs/top_gate_enable.rst`), passes its whole sign-off on that partition
-(SIGNOFF PASS, 30 checks, DRC included with the partitions read as passing
-black boxes; 96 minutes at `-j 6`). Its flat timing across both levels
-meets setup (+0.144 ns) and hold (+0.020 ns) in every mode at both corners,
-and the skew over every clock sink is 0.741 ns against 0.8 ns; scan shift
-through all 21 chains, memory BIST on all 13 SRAMs and the physical checks
-pass on its final netlists. `signoff/pending` is empty.
+Both levels pass their whole sign-off from one `make -j 2 signoff THREADS=10`
+on a clean checkout of commit 3e420c3 with an empty build folder (run
+closing, `runs/closing.rst`, 4 h 4 min): the partition and the top were
+rebuilt from RTL to GDS, `signoff run` gave SIGNOFF PASS on `bsm_carrier`
+(29 checks) and on `bsm_top` (30 checks, DRC and LVS with the partitions
+read as passing black boxes), and every own check passed: flat timing across
+both levels (setup +0.144 ns, hold +0.020 ns in every mode at both corners;
+skew over every clock sink 0.741 ns against 0.8 ns), scaled IR, utilization,
+spare reach and share, decap share, scan shift through all 21 chains, memory
+BIST on all 13 SRAMs, the four-state reset check and the hand-off views.
+`signoff/pending` is empty. The release runs are given under Release 1.0.
 
 ## Targets and results
 
@@ -36,36 +33,31 @@ records are in `runs/`.
 | Phase loop latency | at most 6 cycles | 5, asserted | `bsm_carrier:+test=latency` in `make test`, db16527 |
 | LMS latency | at most 9 cycles | 8, asserted | `bsm_carrier:+test=latency` in `make test`, db16527 |
 | Bench runs | all pass | 9 of 9 carrier, 12 of 12 top | `make test`, db16527 |
-| Mutants caught | sign-off bars | both levels pass their bars; survivors argued in `runs/mutants.rst` | whole sign-off runs carrier-pass (82cc890) and top-enable (144818b) |
-| Line and branch coverage | 90% | carrier 99.7% and 99.4%, top 98.8% and 96.6% | `signoff --only coverage`, 1deea04 |
-| Size, partition | first estimate 18,000 instances, corrected to 27,000 synthesized cells and about 29,000 placed (specification, section 8) | 27,042 synthesized, 29,224 placed after routing with `NTAPS` = 3 | carrier-pass 82cc890; carrier-route 010d28e |
-| Size, top | first estimate 15,000 instances, corrected to 19,000 synthesized cells and about 23,000 placed before the clock tree | 18,752 synthesized, 28,718 placed after routing, of them 1,643 antenna diodes, 1,008 clock leveling stages, 39 SRAM clock stages and 68 clock-gate enable buffers; fill and decap not counted | top-enable, 144818b |
-| Die area | partition 980,000 um2, top 6,300,000 um2 | 978,470 um2 (1,209.6 x 808.92 um) and 6,287,050 um2 (5,009.76 x 1,254.96 um) | carrier-pass 82cc890, top-enable 144818b |
-| Utilization, partition and top | about 54% (partition) | 54.0% and 81.2% (top, partitions counted as macros) | carrier-route 010d28e, top-enable 144818b |
-| Setup and hold after routing, every mode and corner | met | partition setup +0.318 ns, hold +0.020 ns; top setup +0.160 ns, hold +0.036 ns; flat across both levels setup +0.144 ns, hold +0.020 ns (`make flat-timing`) | whole sign-off runs carrier-pass (82cc890, GDS of 8cd5558) and top-enable (144818b); flat timing on the same build |
-| Partition clock tree | 2.0 ns insertion, 0.35 ns skew | 1.60 ns, 0.240 ns | carrier-route, 010d28e |
-| Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | slow: 3.315 ns, skew over every sink 0.741 ns, SRAMs the earliest sinks at 2.574 ns, registers alone 0.473 ns, partition pins 1.612 to 1.740 ns; fast: 1.470 ns, skew 0.333 ns (`make flat-timing`) | flat timing on run top-enable, 144818b |
-| Every top port meets a buffer of the top's own | sign-off `electrical` | every port has its buffer (`electrical` passes all 37 items), and 88 of 88 ports into the partitions have it within 28.4 um of their pin (floorplan check of the north rows) | top-enable 144818b; floorplan check on run top-north ff2c6c3 |
-| Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top VDD 0.42%, VSS 0.43% (244 mW) | whole sign-off runs carrier-pass and top-enable |
-| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 1.127%, VSS 0.877% (`make check-ir-scaled`) | carrier-pass and top-enable (144818b) |
-| Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 181.9 um, 1.48% (`make check-physical`) | carrier-route 010d28e, top-enable 144818b |
-| Decap in half of the free row area | 50% | partition 90.4%, top 94.3% | carrier-route 010d28e, top-enable 144818b |
-| Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | carrier-route 010d28e, top-enable 144818b |
-| DRC, LVS, antenna with IHP fill | clean | partition DRC (density at the top), LVS and antenna clean; top DRC clean on every deck with the partitions as passing black boxes, LVS and antenna clean (whole sign-off run) | carrier-pass 82cc890; top-enable 144818b |
-| Memory BIST on the final netlists | all 13 SRAMs pass | 13 of 13 at the top through the TAP (done 2,814 cycles after the request), 2 of 2 in the partition alone (2,567 cycles), from random and all-ones starts (`make bist-final`) | netlists of 144818b |
+| Mutants caught | sign-off bars (85% of all, 70% of control) | partition 29 of 30 (96.7%) and 20 of 20 control; top 30 of 30 and 20 of 20; the survivor argued in `runs/mutants.rst` | closing, 3e420c3 |
+| Line and branch coverage | 90% | carrier 99.7% and 99.4%, top 98.8% and 96.6% | closing, 3e420c3 |
+| Size, partition | first estimate 18,000 instances, corrected to 27,000 synthesized cells and about 29,000 placed (specification, section 8) | 27,042 synthesized, 29,226 placed after routing with `NTAPS` = 3 | closing, 3e420c3 |
+| Size, top | first estimate 15,000 instances, corrected to 19,000 synthesized cells and about 23,000 placed before the clock tree | 18,752 synthesized, 28,718 placed after routing, of them 1,643 antenna diodes, 1,008 clock leveling stages, 39 SRAM clock stages and 68 clock-gate enable buffers; fill and decap not counted | closing, 3e420c3 |
+| Die area | partition 980,000 um2, top 6,300,000 um2 | 978,470 um2 (1,209.6 x 808.92 um) and 6,287,050 um2 (5,009.76 x 1,254.96 um) | closing, 3e420c3 |
+| Utilization, partition and top | about 54% (partition) | 54.0% and 81.2% (top, partitions counted as macros) | closing, 3e420c3 |
+| Setup and hold after routing, every mode and corner | met | partition setup +0.318 ns, hold +0.020 ns; top setup +0.160 ns, hold +0.036 ns; flat across both levels setup +0.144 ns, hold +0.020 ns (`make flat-timing`) | closing, 3e420c3: both sign-off runs and `make flat-timing` |
+| Partition clock tree | 2.0 ns insertion, 0.35 ns skew | slow corner, extracted: insertion 1.444 to 1.680 ns (mean 1.638 ns), skew 0.236 ns (partition's final report); 0.240 ns in flat timing | closing, 3e420c3 |
+| Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | slow: 3.315 ns, skew over every sink 0.741 ns, SRAMs the earliest sinks at 2.574 ns, registers alone 0.473 ns, partition pins 1.612 to 1.740 ns; fast: 1.470 ns, skew 0.333 ns (`make flat-timing`) | closing, 3e420c3 |
+| Every top port meets a buffer of the top's own | sign-off `electrical` | every port has its buffer (`electrical` passes all 37 items), and 88 of 88 ports into the partitions have it within 28.4 um of their pin (floorplan check of the north rows) | closing 3e420c3; floorplan check on run top-north ff2c6c3 |
+| Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top VDD 0.42%, VSS 0.43% (244 mW) | closing, 3e420c3 |
+| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 1.127%, VSS 0.877% (`make check-ir-scaled`) | closing, 3e420c3 |
+| Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 181.9 um, 1.48% (`make check-physical`) | closing, 3e420c3 |
+| Decap in half of the free row area | 50% | partition 90.4%, top 94.3% | closing, 3e420c3 |
+| Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | closing, 3e420c3 |
+| DRC, LVS, antenna with IHP fill | clean | partition DRC (density at the top), LVS and antenna clean; top DRC clean on every deck with the partitions as passing black boxes, LVS and antenna clean (whole sign-off runs) | closing, 3e420c3 |
+| Memory BIST on the final netlists | all 13 SRAMs pass | 13 of 13 at the top through the TAP (done 2,814 cycles after the request), 2 of 2 in the partition alone (2,567 cycles), from random and all-ones starts (`make bist-final`) | closing, 3e420c3 |
 | Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, fae3c81 |
 
 ## Release 1.0
 
-Release 1.0 has not been made, and the design is not signed off. The
-partition's `signoff run --release` passes (run carrier-release, commit
-45410b9, on the GDS of 8cd5558). The top's whole sign-off passes on the build
-of commit 144818b (run top-enable), which was rebuilt from the clock tree on
-in a build folder that already held the partition; its `--release` run has
-not been made. Nothing stands in `signoff/pending`. The release waits for one
-`make signoff` from a clean checkout that ends with SIGNOFF PASS at both
-levels and every own check passing, followed by `signoff run --release` on
-both levels of that build.
+Release 1.0 is not yet made: the partition's `signoff run --release` passes on
+the build of the closing run (SIGNOFF PASS, 30 checks; commit 3e420c3), and
+the top's `--release` run on that build has not yet been recorded. Nothing
+stands in `signoff/pending`.
 
 ## RTL freeze
 
