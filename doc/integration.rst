@@ -33,6 +33,8 @@ Path under ``build/handoff/``                Content
 ``abstract/bsm_carrier.lef``                 LEF abstract of the routed partition
 ``abstract/bsm_carrier_<corner>.lib``        Liberty view of the partition
 ``abstract/bsm_carrier_<corner>.insertion``  Mean clock insertion of the partition (ns)
+``abstract/bsm_top.lef``                     LEF abstract of the routed top
+``abstract/bsm_top_<corner>.lib``            Liberty view of the top
 ``spef/<level>_<corner>.spef``               Extracted parasitics of each level and corner
 ``sdc/<level>/*.sdc``                        Constraints of the four modes and the flow
 ``sdc/sdc.tcl``                              Clock arrival helper sourced by the modes
@@ -41,7 +43,18 @@ Path under ``build/handoff/``                Content
 ``spares/<level>_*``                         Spare-cell groups, cells and flops' reach
 ===========================================  ===============================================
 
-No LEF or Liberty view of ``bsm_top`` itself is written. The mode files source
+The top's abstract is written for the chip to place and time the block
+(``scripts/handoff/top_abstract.tcl``). Its LEF holds the 328 signal pins and
+the supply taps of ``VDD`` and ``VSS`` on TopMetal2, and blocks Metal1 to
+TopMetal2 over the whole die less the pins' own shapes. Each Liberty view is
+written in a session of its own, on the top's SPEF of that corner and the
+partition's view of the same corner, with ``core_clk`` (7.518 ns) and ``tck``
+(50 ns) propagated, so that every arc holds the clock trees of both levels
+from the clock ports; the views carry the clock tree latency from
+``core_clk`` (3.152 ns slow, 2.043 ns typical, 1.422 ns fast, closing run
+build). No driver is set on a clock port. ``make handoff`` checks the
+pins, obstructions and arcs of these views and that their latency falls from
+the slow corner to the fast one. The mode files source
 ``/opt/signoff/sdc.tcl`` and the level's ``environment.sdc`` and
 ``interface.sdc`` by their repository paths (``constraints/<level>/``), so a
 chip session must provide those paths or edit the ``source`` lines.

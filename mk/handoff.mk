@@ -12,12 +12,13 @@ HANDOFF_GDS      := $(foreach level,$(LEVELS),$(HANDOFF)/gds/$(level).gds)
 HANDOFF_NETLIST  := $(foreach level,$(LEVELS),$(HANDOFF)/netlist/$(level).v)
 HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/abstract/,bsm_carrier.lef \
                     $(foreach corner,$(CORNERS),bsm_carrier_$(corner).lib bsm_carrier_$(corner).insertion))
+HANDOFF_TOP_ABSTRACT := $(addprefix $(HANDOFF)/abstract/,bsm_top.lef $(foreach corner,$(CORNERS),bsm_top_$(corner).lib))
 HANDOFF_SPEF     := $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(HANDOFF)/spef/$(level)_$(corner).spef))
 HANDOFF_SDC      := $(foreach level,$(LEVELS),$(patsubst constraints/%,$(HANDOFF)/sdc/%,$($(level)_SDC))) \
                     $(HANDOFF)/sdc/sdc.tcl
 HANDOFF_PINS     := $(foreach level,$(LEVELS),$(HANDOFF)/pins/$(level)_signals.csv $(HANDOFF)/pins/$(level)_supplies.csv)
 HANDOFF_SPARES   := $(foreach level,$(LEVELS),$(foreach table,cells.csv groups.csv reach.txt,$(HANDOFF)/spares/$(level)_$(table)))
-HANDOFF_FILES    := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+HANDOFF_FILES    := $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_ABSTRACT) $(HANDOFF_TOP_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
                     $(HANDOFF_PINS) $(HANDOFF_SPARES)
 
 .PHONY: handoff handoff-bad
@@ -63,6 +64,30 @@ $(HANDOFF)/abstract/%: $(ABSTRACT)/% scripts/handoff/check_view.py
 	@cp $< $@
 
 $(HANDOFF_ABSTRACT): $(ABSTRACT)/bsm_carrier.lef
+
+# ---------------------------------------------------------------------------
+# Top abstract
+# ---------------------------------------------------------------------------
+# LEF and Liberty of the routed top, for the chip to place and time the
+# block: one session a corner, each on the top's SPEF of that corner and the
+# partition's view of that corner. The views are checked together (pins,
+# obstructions, arcs, each view's corner) before they are copied.
+HANDOFF_TOP_WORK := $(HANDOFF_LOGS)/top_abstract
+
+$(HANDOFF_TOP_ABSTRACT) &: $(bsm_top_DIR)/final.odb scripts/handoff/top_abstract.tcl scripts/handoff/check_view.py \
+        $(filter $(HANDOFF)/spef/bsm_top_%,$(HANDOFF_SPEF)) $(HANDOFF)/pins/bsm_top_signals.csv \
+        $(bsm_top_VIEWS) $(bsm_top_OPENROAD)
+	@rm -rf $(HANDOFF_TOP_WORK) && mkdir -p $(HANDOFF_TOP_WORK) $(HANDOFF)/abstract
+	@for corner in $(CORNERS); do \
+	    log=$(HANDOFF_TOP_WORK)/$$corner.log; \
+	    $(bsm_top_SETTINGS) THREADS=$(HANDOFF_THREADS) CORNER=$$corner HANDOFF_DB=$(bsm_top_DIR)/final.odb \
+	        HANDOFF_SPEF=$(HANDOFF)/spef/bsm_top_$$corner.spef HANDOFF_OUT=$(HANDOFF_TOP_WORK) \
+	        $(HANDOFF_OPENROAD) scripts/handoff/top_abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep "^top_abstract:" $$log; \
+	done
+	@python3 scripts/handoff/check_view.py top-abstract $(patsubst $(HANDOFF)/abstract/%,$(HANDOFF_TOP_WORK)/%,$(HANDOFF_TOP_ABSTRACT)) \
+	    --cell bsm_top --pins $(HANDOFF)/pins/bsm_top_signals.csv
+	@cp $(patsubst $(HANDOFF)/abstract/%,$(HANDOFF_TOP_WORK)/%,$(HANDOFF_TOP_ABSTRACT)) $(HANDOFF)/abstract/
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -140,14 +165,17 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
 # and a layout of the top holds no fill and a partition cell unlike the
 # partition's GDS. The top's netlist loses its partition instances, the
 # abstract's stamp names the placed partition and one insertion is zero.
+# The top's abstract loses an obstruction rectangle, a pin, a pin's arcs,
+# and its fast view is given the slow view's delays.
 # Every script must refuse its bad input, and the extraction a missing
 # database.
 HANDOFF_BAD_OUT := $(BUILD)/handoff_bad
 
 handoff-bad: $(bsm_carrier_DIR)/final.odb $(bsm_top_DIR)/final.odb $(bsm_carrier_DIR)/final.gds \
         $(bsm_top_DIR)/final.v $(ABSTRACT)/bsm_carrier.lef \
-        $(HANDOFF)/pins/bsm_carrier_signals.csv $(HANDOFF)/spares/bsm_carrier_cells.csv
+        $(HANDOFF)/pins/bsm_carrier_signals.csv $(HANDOFF)/spares/bsm_carrier_cells.csv $(HANDOFF_TOP_ABSTRACT)
 	@rm -rf $(HANDOFF_BAD_OUT) && mkdir -p $(HANDOFF_BAD_OUT)/pins $(HANDOFF_BAD_OUT)/spares
+	@python3 $(HANDOFF_BAD)/top_abstract_bad.py $(HANDOFF)/abstract $(HANDOFF_BAD_OUT)/top_abstract
 	@GOOD_DB=$(bsm_carrier_DIR)/final.odb BAD_DB=$(HANDOFF_BAD_OUT)/bsm_carrier_bad.odb \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_BAD)/bsm_carrier_bad.tcl > $(HANDOFF_BAD_OUT)/bsm_carrier_bad.log 2>&1 \
 	    || { tail -20 $(HANDOFF_BAD_OUT)/bsm_carrier_bad.log; exit 1; }
@@ -176,11 +204,19 @@ handoff-bad: $(bsm_carrier_DIR)/final.odb $(bsm_top_DIR)/final.odb $(bsm_carrier
 	python3 scripts/handoff/check_view.py abstract $(HANDOFF_BAD_OUT)/bsm_carrier_slow_1p08V_125C.insertion \
 	    --stamp $(ABSTRACT)/abstract.stamp --cell bsm_carrier > $(HANDOFF_BAD_OUT)/insertion.rpt 2>&1 \
 	    && passed="$$passed insertion"; \
+	for case in obstruction pin arc corner; do \
+	    python3 scripts/handoff/check_view.py top-abstract $(HANDOFF_BAD_OUT)/top_abstract/$$case/bsm_top.lef \
+	        $(foreach corner,$(CORNERS),$(HANDOFF_BAD_OUT)/top_abstract/$$case/bsm_top_$(corner).lib) \
+	        --cell bsm_top --pins $(HANDOFF)/pins/bsm_top_signals.csv > $(HANDOFF_BAD_OUT)/top_$$case.rpt 2>&1 \
+	        && passed="$$passed top_$$case"; \
+	done; \
 	if [ -n "$$passed" ]; then echo "handoff-bad: passed their bad input:$$passed"; exit 1; fi; \
 	missed=0; \
 	for expected in "pins:has no pin shape" "spares:no spare group" "spares_top:moves to" \
 	                "extract:no database" "gds:no fill on TopMetal2" "gds:calls other cells" \
-	                "netlist:places no bsm_carrier" "abstract:does not name the routed" "insertion:not a whole insertion"; do \
+	                "netlist:places no bsm_carrier" "abstract:does not name the routed" "insertion:not a whole insertion" \
+	                "top_obstruction:Metal3 obstruction covers" "top_pin:missing, first trst_n" \
+	                "top_arc:without a timing arc, first ldpc_valid" "top_corner:does not fall from slow"; do \
 	    grep -h -m 2 -e "$${expected#*:}" $(HANDOFF_BAD_OUT)/$${expected%%:*}.rpt \
 	        || { echo "handoff-bad: $${expected%%:*} did not give '$${expected#*:}'"; missed=1; }; \
 	done; \

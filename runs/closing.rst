@@ -119,6 +119,16 @@ Own checks
    xcheck              no unknown control output after reset at either level
    handoff             42 views in build/handoff
 
+The hand-off views of this run held no abstract of the top. The LEF and
+the three Liberty views of ``bsm_top`` were added to ``make handoff`` after
+the run (``scripts/handoff/top_abstract.tcl``), and ``make handoff`` then
+wrote them from this run's final databases in the same build folder: 46
+views, the new ones checked (330 pins, obstructions on seven layers less 338
+pin shapes, 328 signal pins with arcs in each view, ``core_clk`` tree
+latency 3.152, 2.043 and 1.422 ns at the slow, typical and fast corners).
+``make handoff-bad`` then saw each hand-off check fail on its spoiled input,
+the four new cases of the top's abstract among them.
+
 What failed on the way
 ======================
 
