@@ -52,7 +52,10 @@ partition's view of the same corner, with ``core_clk`` (7.518 ns) and ``tck``
 (50 ns) propagated, so that every arc holds the clock trees of both levels
 from the clock ports; the views carry the clock tree latency from
 ``core_clk`` (3.152 ns slow, 2.043 ns typical, 1.422 ns fast, closing run
-build). No driver is set on a clock port. ``make handoff`` checks the
+build). No driver is set on a clock port. The Liberty views of both levels
+list ``VDD`` and ``VSS`` as input pins of zero capacitance, without
+``pg_pin`` groups, as OpenROAD writes them; a chip flow that needs supply
+pins in the timing view takes them from the LEF. ``make handoff`` checks the
 pins, obstructions and arcs of these views and that their latency falls from
 the slow corner to the fast one. The mode files source
 ``/opt/signoff/sdc.tcl`` and the level's ``environment.sdc`` and
