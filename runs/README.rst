@@ -223,7 +223,7 @@ area over the core. A dash means that the run did not measure the figure.
    * - closing (top)
      - 3e420c3
      - bsm_top
-     - clean clone, RTL to GDS in the same ``make signoff``, whole sign-off, SIGNOFF PASS, every own check passing
+     - clean clone, RTL to GDS in the same ``make signoff``, whole sign-off and ``--release``, SIGNOFF PASS both, every own check passing
      - \+0.160
      - 0
      - \+0.036

@@ -145,3 +145,14 @@ build/release/bsm_carrier`` on this build, from 19:10 to 19:52 beside the
 top's flow: SIGNOFF PASS, 30 passed (the record check compared the figures
 with ``runs/signoff.csv`` and passed 16 of 16); not applicable: frozen,
 rebuilt, levels, faults. DRC took 1,902 s.
+
+``signoff run signoff/bsm_top.toml -j 6 --release --out build/release/bsm_top``
+on this build, from 21:23 to 22:20, beside the own checks of the closing run:
+SIGNOFF PASS, 31 passed (record 17 of 17 against ``runs/signoff.csv``);
+not applicable: frozen, rebuilt, faults. DRC and LVS read the partition's
+passing release run (``build/release/bsm_carrier/report.json``) on the same
+GDS file and took the partitions as black boxes; DRC took 3,434 s. The
+figures equal those of the closing run's sign-off (setup +0.160 ns, hold
++0.036 ns, 244 mW). While it ran, the clone also held copies of the hand-off
+scripts of the top's abstract, not yet committed; the run lists none of them
+among its inputs.

@@ -20,7 +20,8 @@ both levels (setup +0.144 ns, hold +0.020 ns in every mode at both corners;
 skew over every clock sink 0.741 ns against 0.8 ns), scaled IR, utilization,
 spare reach and share, decap share, scan shift through all 21 chains, memory
 BIST on all 13 SRAMs, the four-state reset check and the hand-off views.
-`signoff/pending` is empty. The release runs are given under Release 1.0.
+`signoff/pending` is empty, and both levels' `signoff run --release` passes on
+the same build (Release 1.0 below).
 
 ## Targets and results
 
@@ -54,10 +55,25 @@ records are in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is not yet made: the partition's `signoff run --release` passes on
-the build of the closing run (SIGNOFF PASS, 30 checks; commit 3e420c3), and
-the top's `--release` run on that build has not yet been recorded. Nothing
-stands in `signoff/pending`.
+Release 1.0 is commit 3e420c3, signed off at both levels on the build of the
+closing run (`runs/closing.rst`):
+
+- `make -j 2 signoff THREADS=10` from a clean checkout of 3e420c3 with an
+  empty build folder: both levels rebuilt from RTL, SIGNOFF PASS at
+  `bsm_carrier` (29 checks) and at `bsm_top` (30 checks), every own check
+  passing.
+- `signoff run signoff/bsm_carrier.toml --release` on that build: SIGNOFF
+  PASS, 30 checks.
+- `signoff run signoff/bsm_top.toml --release` on that build: SIGNOFF PASS,
+  31 checks, with DRC and LVS reading the partition's passing release run on
+  the same GDS file.
+
+Nothing stands in `signoff/pending`, and nothing is open in either level's
+sign-off. Every figure in the table above comes from that run, except the
+bench and early-constraint rows, which name their own commits. The later
+commits change documents and the hand-off scripts only (the top's abstract
+joined `make handoff` after the closing run and was built from its
+databases); no RTL, constraint, flow or sign-off file changed after 3e420c3.
 
 ## RTL freeze
 
