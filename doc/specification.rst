@@ -788,3 +788,63 @@ The RTL is frozen at commit db16527, the last commit that changed ``rtl/``. The
 line and branch coverage limits are met at that commit and are checked by the
 test command in CI. A later change to ``rtl/`` must name in its commit message
 the report, review finding or failing test that calls for it.
+
+11 Release 1.1
+==============
+
+Release 1.1 changes the LLR range for the LDPC decoder, which reads each LLR
+as sign and magnitude and so has no code for -16. Each soft bit is scaled as
+clamp(b >>> (s - 2), -15, 15): the code 10000 becomes 10001 and no other code
+changes. The change is made in metal on release 1.0's spare cells of the
+carrier partition, so the base layers of both levels stay those of release
+1.0.
+
+11.1 Lanes that can carry -16
+-----------------------------
+
+The axis value v lies in -512 to 511. With the offsets of section 3.5, b0
+spans -512 to 511, b1 (256 - \|v\|) spans -256 to 256, b2 spans -128 to 128 and
+b3 spans -64 to 64. The shift rounds towards minus infinity, so a metric
+already reads -16 from -15 x 2\ :sup:`s-2` - 1 down (for example -241 with a
+shift of 4). The table below gives, for each modulation and bit, the range
+after the shift and the values of v that scale to -16 or below, which
+release 1.0 writes as 10000.
+
+==========  ===  =========  ===========  ========================================
+Modulation  Bit  Lanes      Scaled       v that gives 10000
+==========  ===  =========  ===========  ========================================
+QPSK        b0   0, 1       -8 to 7      none
+16-QAM      b0   0, 2       -16 to 15    -512 to -481
+16-QAM      b1   1, 3       -8 to 8      none
+64-QAM      b0   0, 3       -32 to 31    -512 to -241
+64-QAM      b1   1, 4       -16 to 16    -512 to -497 and 497 to 511
+64-QAM      b2   2, 5       -8 to 8      none
+256-QAM     b0   0, 4       -64 to 63    -512 to -121
+256-QAM     b1   1, 5       -32 to 32    -512 to -377 and 377 to 511
+256-QAM     b2   2, 6       -16 to 16    -512 to -505, -7 to 7 and 505 to 511
+256-QAM     b3   3, 7       -8 to 8      none
+==========  ===  =========  ===========  ========================================
+
+The I axis gives the first lane of each pair and the Q axis the second. Lanes
+0 to 6 can therefore carry 10000, and lane 7, which holds only b3 of 256-QAM,
+never does. The fix is made on lanes 0 to 6 alone, so that every gate it adds
+is reached by a test.
+
+11.2 Fix
+--------
+
+The fix sits between the demapper's entry register and the FIFO's two
+write-data registers, a register-to-register path with most of the cycle
+free. On each of lanes 0 to 6 only bit 0 changes:
+
+.. code-block:: text
+
+   b0' = b0 | (b4 & ~b3 & ~b2 & ~b1)
+
+In the layout each lane takes two NOR2, two NAND2 and two inverters, one of
+each kind from each of two spare groups, so that every group keeps one spare
+gate of each kind and every flop stays within 200 um of an unused spare cell
+of each kind. The groups nearest the lane's entry register are taken. The
+change adds, removes and moves no cell. It reroutes, for each lane, the six
+new nets and the five entry nets, and the two tie nets of each of the 14
+groups used, 105 nets in all.

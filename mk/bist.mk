@@ -3,21 +3,21 @@
 # ---------------------------------------------------------------------------
 
 BIST_FINAL := python3 scripts/bist_final.py --threads $(THREADS)
-BIST_DIR   := $(BUILD)/bist_final
+BIST_DIR   := $(RELEASE_DIR)/bist_final
 BIST_BAD   := tests/cases/bist_bad/make_bad.py
 
 .PHONY: bist-final bist-final-carrier bist-final-top bist-final-bad
 
 bist-final: bist-final-carrier bist-final-top
 
-bist-final-carrier: $(bsm_carrier_DIR)/final.v
+bist-final-carrier: $(RELEASE_DIR)/bsm_carrier/final.v
 	@$(BIST_FINAL) --level bsm_carrier --netlist $< --bench tb/bist_final_carrier.sv --srams 2 \
 	    --out $(BIST_DIR)/bsm_carrier
 
 # The top's netlist holds the partition as a cell, so the partition's own
 # netlist is read as well. BIST starts through the TAP.
-bist-final-top: $(bsm_top_DIR)/final.v $(bsm_carrier_DIR)/final.v
-	@$(BIST_FINAL) --level bsm_top --netlist $(bsm_top_DIR)/final.v --netlist $(bsm_carrier_DIR)/final.v \
+bist-final-top: $(RELEASE_DIR)/bsm_top/final.v $(RELEASE_DIR)/bsm_carrier/final.v
+	@$(BIST_FINAL) --level bsm_top --netlist $(RELEASE_DIR)/bsm_top/final.v --netlist $(RELEASE_DIR)/bsm_carrier/final.v \
 	    --bench tb/bist_final_top.sv --srams 13 --out $(BIST_DIR)/bsm_top
 
 # ---------------------------------------------------------------------------
@@ -28,7 +28,7 @@ bist-final-top: $(bsm_top_DIR)/final.v $(bsm_carrier_DIR)/final.v
 # starts. Status 2 (the check did not run) fails this target as well.
 # Arguments: level, SRAM, SRAM count, bench, netlists below the level.
 define bist_bad
-@python3 $(BIST_BAD) $($(1)_DIR)/final.v $(2) $(BIST_DIR)/bad_$(1)/$(1).v
+@python3 $(BIST_BAD) $(RELEASE_DIR)/$(1)/final.v $(2) $(BIST_DIR)/bad_$(1)/$(1).v
 @status=0; \
 $(BIST_FINAL) --level $(1) --netlist $(BIST_DIR)/bad_$(1)/$(1).v $(foreach netlist,$(5),--netlist $(netlist)) \
     --bench $(4) --srams $(3) --out $(BIST_DIR)/bad_$(1) > $(BIST_DIR)/bad_$(1)/bist_final.log 2>&1 || status=$$?; \
@@ -45,6 +45,6 @@ echo "bist-final-bad: the check rejects the $(1) case:"; \
 grep -E '^  (sram|FAIL)' $(BIST_DIR)/bad_$(1)/report.txt; echo "$$failing"
 endef
 
-bist-final-bad: $(bsm_carrier_DIR)/final.v $(bsm_top_DIR)/final.v
+bist-final-bad: $(RELEASE_DIR)/bsm_carrier/final.v $(RELEASE_DIR)/bsm_top/final.v
 	$(call bist_bad,bsm_carrier,u_fifo.u_sram1.u_macro,2,tb/bist_final_carrier.sv,)
-	$(call bist_bad,bsm_top,u_datapath/u_buffer.u_sram2.u_macro,13,tb/bist_final_top.sv,$(bsm_carrier_DIR)/final.v)
+	$(call bist_bad,bsm_top,u_datapath/u_buffer.u_sram2.u_macro,13,tb/bist_final_top.sv,$(RELEASE_DIR)/bsm_carrier/final.v)

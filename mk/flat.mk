@@ -2,10 +2,10 @@
 # flat.mk : flat timing of the top with its partitions
 # ---------------------------------------------------------------------------
 
-FLAT_DIR    := build/flat_timing
+FLAT_DIR    := $(RELEASE_DIR)/flat_timing
 FLAT_SRAMS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-FLAT_INPUTS := $(bsm_top_DIR)/final.v $(bsm_top_DIR)/final.spef \
-               $(bsm_carrier_DIR)/final.v $(bsm_carrier_DIR)/final.spef
+FLAT_INPUTS := $(RELEASE_DIR)/bsm_top/final.v $(RELEASE_DIR)/bsm_top/final.spef \
+               $(RELEASE_DIR)/bsm_carrier/final.v $(RELEASE_DIR)/bsm_carrier/final.spef
 FLAT_CASE   := tests/cases/flat_timing_bad
 
 .PHONY: flat-timing flat-timing-bad
@@ -15,8 +15,8 @@ FLAT_CASE   := tests/cases/flat_timing_bad
 # ---------------------------------------------------------------------------
 flat-timing: $(FLAT_INPUTS)
 	@FLAT_DESIGN=bsm_top FLAT_PARTITIONS="u_carrier0 u_carrier1 u_carrier2 u_carrier3" \
-	    FLAT_NETLISTS="$(bsm_top_DIR)/final.v $(bsm_carrier_DIR)/final.v" \
-	    FLAT_TOP_SPEF=$(bsm_top_DIR)/final.spef FLAT_PARTITION_SPEF=$(bsm_carrier_DIR)/final.spef \
+	    FLAT_NETLISTS="$(RELEASE_DIR)/bsm_top/final.v $(RELEASE_DIR)/bsm_carrier/final.v" \
+	    FLAT_TOP_SPEF=$(RELEASE_DIR)/bsm_top/final.spef FLAT_PARTITION_SPEF=$(RELEASE_DIR)/bsm_carrier/final.spef \
 	    FLAT_SDC_DIR=constraints/bsm_top FLAT_MODES="func bist shift capture" \
 	    MACRO_LIBS="$(FLAT_SRAMS)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib \
 	                $(FLAT_SRAMS)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \

@@ -2,8 +2,8 @@
 # handoff.mk : views of both levels for chip integration
 # ---------------------------------------------------------------------------
 
-HANDOFF          := $(BUILD)/handoff
-HANDOFF_LOGS     := $(BUILD)/handoff_logs
+HANDOFF          := $(RELEASE_DIR)/handoff
+HANDOFF_LOGS     := $(RELEASE_DIR)/handoff_logs
 HANDOFF_THREADS  := 4
 HANDOFF_OPENROAD := openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 HANDOFF_BAD      := tests/cases/handoff_bad
@@ -31,24 +31,24 @@ handoff: $(HANDOFF)/MANIFEST.txt
 # the one its sign-off reads. The copy must hold the fill of every layer of
 # the level's fill rules and the partition's cells as the partition wrote
 # them.
-$(HANDOFF)/gds/%.gds: $(BUILD)/%/final.gds scripts/handoff/check_gds.py
+$(HANDOFF)/gds/%.gds: $(RELEASE_DIR)/%/final.gds scripts/handoff/check_gds.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@cp $< $@.part
-	@klayout -zz -rd gds=$@.part -rd level=$* -rd fill_rules=$(BUILD)/$*/metal_fill.json \
-	    -rd partitions="$(foreach partition,$($*_BLACKBOXES),$(partition)=$(BUILD)/$(partition)/final.gds)" \
+	@klayout -zz -rd gds=$@.part -rd level=$* -rd fill_rules=$(RELEASE_DIR)/$*/metal_fill.json \
+	    -rd partitions="$(foreach partition,$($*_BLACKBOXES),$(partition)=$(RELEASE_DIR)/$(partition)/final.gds)" \
 	    -r scripts/handoff/check_gds.py > $(HANDOFF_LOGS)/gds_$*.log 2>&1 \
 	    || { cat $(HANDOFF_LOGS)/gds_$*.log; rm -f $@.part; exit 1; }
 	@cat $(HANDOFF_LOGS)/gds_$*.log
 	@mv $@.part $@
 
-$(HANDOFF)/gds/bsm_top.gds: $(foreach partition,$(bsm_top_BLACKBOXES),$(BUILD)/$(partition)/final.gds)
+$(HANDOFF)/gds/bsm_top.gds: $(foreach partition,$(bsm_top_BLACKBOXES),$(RELEASE_DIR)/$(partition)/final.gds)
 
 # ---------------------------------------------------------------------------
 # Netlists
 # ---------------------------------------------------------------------------
 # The final netlists are written from the routed, filled database, less the
 # fill and decap cells. The top's holds each partition as a cell.
-$(HANDOFF)/netlist/%.v: $(BUILD)/%/final.v scripts/handoff/check_view.py
+$(HANDOFF)/netlist/%.v: $(RELEASE_DIR)/%/final.v scripts/handoff/check_view.py
 	@mkdir -p $(@D)
 	@python3 scripts/handoff/check_view.py netlist $< --level $* $(addprefix --partition ,$($*_BLACKBOXES))
 	@cp $< $@
@@ -58,12 +58,12 @@ $(HANDOFF)/netlist/%.v: $(BUILD)/%/final.v scripts/handoff/check_view.py
 # ---------------------------------------------------------------------------
 # The abstract must be that of the routed partition, each corner's view and
 # mean clock insertion written in a session of its own.
-$(HANDOFF)/abstract/%: $(ABSTRACT)/% scripts/handoff/check_view.py
+$(HANDOFF)/abstract/%: $(RELEASE_ABSTRACT)/% scripts/handoff/check_view.py
 	@mkdir -p $(@D)
-	@python3 scripts/handoff/check_view.py abstract $< --stamp $(ABSTRACT)/abstract.stamp --cell bsm_carrier
+	@python3 scripts/handoff/check_view.py abstract $< --stamp $(RELEASE_ABSTRACT)/abstract.stamp --cell bsm_carrier
 	@cp $< $@
 
-$(HANDOFF_ABSTRACT): $(ABSTRACT)/bsm_carrier.lef
+$(HANDOFF_ABSTRACT): $(RELEASE_ABSTRACT)/bsm_carrier.lef
 
 # ---------------------------------------------------------------------------
 # Top abstract
@@ -74,13 +74,13 @@ $(HANDOFF_ABSTRACT): $(ABSTRACT)/bsm_carrier.lef
 # obstructions, arcs, each view's corner) before they are copied.
 HANDOFF_TOP_WORK := $(HANDOFF_LOGS)/top_abstract
 
-$(HANDOFF_TOP_ABSTRACT) &: $(bsm_top_DIR)/final.odb scripts/handoff/top_abstract.tcl scripts/handoff/check_view.py \
+$(HANDOFF_TOP_ABSTRACT) &: $(RELEASE_DIR)/bsm_top/final.odb scripts/handoff/top_abstract.tcl scripts/handoff/check_view.py \
         $(filter $(HANDOFF)/spef/bsm_top_%,$(HANDOFF_SPEF)) $(HANDOFF)/pins/bsm_top_signals.csv \
-        $(bsm_top_VIEWS) $(bsm_top_OPENROAD)
+        $(RELEASE_VIEWS) $(bsm_top_OPENROAD)
 	@rm -rf $(HANDOFF_TOP_WORK) && mkdir -p $(HANDOFF_TOP_WORK) $(HANDOFF)/abstract
 	@for corner in $(CORNERS); do \
 	    log=$(HANDOFF_TOP_WORK)/$$corner.log; \
-	    $(bsm_top_SETTINGS) THREADS=$(HANDOFF_THREADS) CORNER=$$corner HANDOFF_DB=$(bsm_top_DIR)/final.odb \
+	    $(bsm_top_SETTINGS) MACRO_LIBS="$(RELEASE_TOP_LIBS)" THREADS=$(HANDOFF_THREADS) CORNER=$$corner HANDOFF_DB=$(RELEASE_DIR)/bsm_top/final.odb \
 	        HANDOFF_SPEF=$(HANDOFF)/spef/bsm_top_$$corner.spef HANDOFF_OUT=$(HANDOFF_TOP_WORK) \
 	        $(HANDOFF_OPENROAD) scripts/handoff/top_abstract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep "^top_abstract:" $$log; \
@@ -94,13 +94,13 @@ $(HANDOFF_TOP_ABSTRACT) &: $(bsm_top_DIR)/final.odb scripts/handoff/top_abstract
 # ---------------------------------------------------------------------------
 # One session a level and corner, run one after the other to keep to four
 # threads.
-$(HANDOFF_SPEF) &: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb) scripts/handoff/extract.tcl \
+$(HANDOFF_SPEF) &: $(foreach level,$(LEVELS),$(RELEASE_DIR)/$(level)/final.odb) scripts/handoff/extract.tcl \
         flow/bsm_top/corner_rc.tcl
 	@mkdir -p $(HANDOFF)/spef $(HANDOFF_LOGS)
 	@for level in $(LEVELS); do \
 	    for corner in $(CORNERS); do \
 	        log=$(HANDOFF_LOGS)/spef_$${level}_$$corner.log; \
-	        THREADS=$(HANDOFF_THREADS) CORNER=$$corner HANDOFF_DB=$(BUILD)/$$level/final.odb \
+	        THREADS=$(HANDOFF_THREADS) CORNER=$$corner HANDOFF_DB=$(RELEASE_DIR)/$$level/final.odb \
 	            HANDOFF_SPEF=$(HANDOFF)/spef/$${level}_$$corner.spef \
 	            $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	        grep "^extract:" $$log; \
@@ -123,7 +123,7 @@ $(HANDOFF)/sdc/sdc.tcl: /opt/signoff/sdc.tcl
 # ---------------------------------------------------------------------------
 # Pins and spare cells
 # ---------------------------------------------------------------------------
-$(HANDOFF)/pins/%_signals.csv $(HANDOFF)/pins/%_supplies.csv: $(BUILD)/%/final.odb scripts/handoff/pins.tcl
+$(HANDOFF)/pins/%_signals.csv $(HANDOFF)/pins/%_supplies.csv: $(RELEASE_DIR)/%/final.odb scripts/handoff/pins.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	@LEVEL=$* HANDOFF_DB=$< HANDOFF_OUT=$(HANDOFF)/pins $(HANDOFF_OPENROAD) scripts/handoff/pins.tcl \
 	    > $(HANDOFF_LOGS)/pins_$*.log 2>&1 || { tail -25 $(HANDOFF_LOGS)/pins_$*.log; exit 1; }
@@ -131,13 +131,14 @@ $(HANDOFF)/pins/%_signals.csv $(HANDOFF)/pins/%_supplies.csv: $(BUILD)/%/final.o
 
 # The top's map takes in each partition's map, which must be written first.
 $(HANDOFF)/spares/%_cells.csv $(HANDOFF)/spares/%_groups.csv $(HANDOFF)/spares/%_reach.txt: \
-        $(BUILD)/%/final.odb scripts/handoff/spares.tcl
+        $(RELEASE_DIR)/%/final.odb scripts/handoff/spares.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	@LEVEL=$* HANDOFF_DB=$< HANDOFF_OUT=$(HANDOFF)/spares PARTITIONS="$($*_BLACKBOXES)" PINS_DIR=$(HANDOFF)/pins \
+	@LEVEL=$* SPARE_USED=$($*_SPARE_USED) HANDOFF_DB=$< HANDOFF_OUT=$(HANDOFF)/spares PARTITIONS="$($*_BLACKBOXES)" PINS_DIR=$(HANDOFF)/pins \
 	    $(HANDOFF_OPENROAD) scripts/handoff/spares.tcl > $(HANDOFF_LOGS)/spares_$*.log 2>&1 \
 	    || { tail -25 $(HANDOFF_LOGS)/spares_$*.log; exit 1; }
 	@cat $(HANDOFF)/spares/$*_reach.txt
 
+$(HANDOFF)/spares/bsm_carrier_cells.csv: $(bsm_carrier_SPARE_USED)
 $(HANDOFF)/spares/bsm_top_cells.csv: \
         $(foreach partition,$(bsm_top_BLACKBOXES),$(HANDOFF)/spares/$(partition)_cells.csv $(HANDOFF)/pins/$(partition)_signals.csv)
 
@@ -169,40 +170,40 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES)
 # and its fast view is given the slow view's delays.
 # Every script must refuse its bad input, and the extraction a missing
 # database.
-HANDOFF_BAD_OUT := $(BUILD)/handoff_bad
+HANDOFF_BAD_OUT := $(RELEASE_DIR)/handoff_bad
 
-handoff-bad: $(bsm_carrier_DIR)/final.odb $(bsm_top_DIR)/final.odb $(bsm_carrier_DIR)/final.gds \
-        $(bsm_top_DIR)/final.v $(ABSTRACT)/bsm_carrier.lef \
+handoff-bad: $(RELEASE_DIR)/bsm_carrier/final.odb $(RELEASE_DIR)/bsm_top/final.odb $(RELEASE_DIR)/bsm_carrier/final.gds \
+        $(RELEASE_DIR)/bsm_top/final.v $(RELEASE_ABSTRACT)/bsm_carrier.lef \
         $(HANDOFF)/pins/bsm_carrier_signals.csv $(HANDOFF)/spares/bsm_carrier_cells.csv $(HANDOFF_TOP_ABSTRACT)
 	@rm -rf $(HANDOFF_BAD_OUT) && mkdir -p $(HANDOFF_BAD_OUT)/pins $(HANDOFF_BAD_OUT)/spares
 	@python3 $(HANDOFF_BAD)/top_abstract_bad.py $(HANDOFF)/abstract $(HANDOFF_BAD_OUT)/top_abstract
-	@GOOD_DB=$(bsm_carrier_DIR)/final.odb BAD_DB=$(HANDOFF_BAD_OUT)/bsm_carrier_bad.odb \
+	@GOOD_DB=$(RELEASE_DIR)/bsm_carrier/final.odb BAD_DB=$(HANDOFF_BAD_OUT)/bsm_carrier_bad.odb \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_BAD)/bsm_carrier_bad.tcl > $(HANDOFF_BAD_OUT)/bsm_carrier_bad.log 2>&1 \
 	    || { tail -20 $(HANDOFF_BAD_OUT)/bsm_carrier_bad.log; exit 1; }
 	@grep "^bad:" $(HANDOFF_BAD_OUT)/bsm_carrier_bad.log
 	@klayout -zz -rd out=$(HANDOFF_BAD_OUT) -rd pins=$(HANDOFF)/pins/bsm_carrier_signals.csv \
-	    -rd netlist=$(bsm_top_DIR)/final.v -rd stamp=$(ABSTRACT)/abstract.stamp -r $(HANDOFF_BAD)/make_views.py
+	    -rd netlist=$(RELEASE_DIR)/bsm_top/final.v -rd stamp=$(RELEASE_ABSTRACT)/abstract.stamp -r $(HANDOFF_BAD)/make_views.py
 	@cp $(HANDOFF)/spares/bsm_carrier_cells.csv $(HANDOFF_BAD_OUT)/spares/
 	@passed=""; \
 	LEVEL=bsm_carrier HANDOFF_DB=$(HANDOFF_BAD_OUT)/bsm_carrier_bad.odb HANDOFF_OUT=$(HANDOFF_BAD_OUT)/pins \
 	    $(HANDOFF_OPENROAD) scripts/handoff/pins.tcl > $(HANDOFF_BAD_OUT)/pins.rpt 2>&1 && passed="$$passed pins"; \
 	LEVEL=bsm_carrier HANDOFF_DB=$(HANDOFF_BAD_OUT)/bsm_carrier_bad.odb HANDOFF_OUT=$(HANDOFF_BAD_OUT)/spares \
 	    $(HANDOFF_OPENROAD) scripts/handoff/spares.tcl > $(HANDOFF_BAD_OUT)/spares.rpt 2>&1 && passed="$$passed spares"; \
-	LEVEL=bsm_top HANDOFF_DB=$(bsm_top_DIR)/final.odb HANDOFF_OUT=$(HANDOFF_BAD_OUT)/spares PARTITIONS=bsm_carrier \
+	LEVEL=bsm_top HANDOFF_DB=$(RELEASE_DIR)/bsm_top/final.odb HANDOFF_OUT=$(HANDOFF_BAD_OUT)/spares PARTITIONS=bsm_carrier \
 	    PINS_DIR=$(HANDOFF_BAD_OUT)/pins_moved $(HANDOFF_OPENROAD) scripts/handoff/spares.tcl \
 	    > $(HANDOFF_BAD_OUT)/spares_top.rpt 2>&1 && passed="$$passed spares_top"; \
 	THREADS=$(HANDOFF_THREADS) CORNER=slow_1p08V_125C HANDOFF_DB=$(HANDOFF_BAD_OUT)/missing.odb \
 	    HANDOFF_SPEF=$(HANDOFF_BAD_OUT)/missing.spef $(HANDOFF_OPENROAD) scripts/handoff/extract.tcl \
 	    > $(HANDOFF_BAD_OUT)/extract.rpt 2>&1 && passed="$$passed extract"; \
-	klayout -zz -rd gds=$(HANDOFF_BAD_OUT)/bsm_top_bad.gds -rd level=bsm_top -rd fill_rules=$(bsm_top_DIR)/metal_fill.json \
-	    -rd partitions="bsm_carrier=$(bsm_carrier_DIR)/final.gds" -r scripts/handoff/check_gds.py \
+	klayout -zz -rd gds=$(HANDOFF_BAD_OUT)/bsm_top_bad.gds -rd level=bsm_top -rd fill_rules=$(RELEASE_DIR)/bsm_top/metal_fill.json \
+	    -rd partitions="bsm_carrier=$(RELEASE_DIR)/bsm_carrier/final.gds" -r scripts/handoff/check_gds.py \
 	    > $(HANDOFF_BAD_OUT)/gds.rpt 2>&1 && passed="$$passed gds"; \
 	python3 scripts/handoff/check_view.py netlist $(HANDOFF_BAD_OUT)/bsm_top_bad.v --level bsm_top \
 	    --partition bsm_carrier > $(HANDOFF_BAD_OUT)/netlist.rpt 2>&1 && passed="$$passed netlist"; \
-	python3 scripts/handoff/check_view.py abstract $(ABSTRACT)/bsm_carrier.lef --stamp $(HANDOFF_BAD_OUT)/abstract_placed.stamp \
+	python3 scripts/handoff/check_view.py abstract $(RELEASE_ABSTRACT)/bsm_carrier.lef --stamp $(HANDOFF_BAD_OUT)/abstract_placed.stamp \
 	    --cell bsm_carrier > $(HANDOFF_BAD_OUT)/abstract.rpt 2>&1 && passed="$$passed abstract"; \
 	python3 scripts/handoff/check_view.py abstract $(HANDOFF_BAD_OUT)/bsm_carrier_slow_1p08V_125C.insertion \
-	    --stamp $(ABSTRACT)/abstract.stamp --cell bsm_carrier > $(HANDOFF_BAD_OUT)/insertion.rpt 2>&1 \
+	    --stamp $(RELEASE_ABSTRACT)/abstract.stamp --cell bsm_carrier > $(HANDOFF_BAD_OUT)/insertion.rpt 2>&1 \
 	    && passed="$$passed insertion"; \
 	for case in obstruction pin arc corner; do \
 	    python3 scripts/handoff/check_view.py top-abstract $(HANDOFF_BAD_OUT)/top_abstract/$$case/bsm_top.lef \

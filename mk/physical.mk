@@ -4,8 +4,14 @@
 
 PHYSICAL_DIR     := build/physical
 PHYSICAL_BAD     := tests/cases/physical_bad
-SIGNOFF_REPORTS  := build/signoff/bsm_carrier/report.json build/signoff/bsm_top/report.json
+SIGNOFF_REPORTS  := build/signoff/bsm_carrier$(RELEASE_SUFFIX)/report.json build/signoff/bsm_top$(RELEASE_SUFFIX)/report.json
 PHYSICAL_IR_GOOD ?= build/signoff/bsm_carrier/report.json
+
+# A metal-only ECO lists the spare cells it has taken, one instance a line.
+# The level's check leaves them out of the spare rules, and with no list
+# every spare cell is taken as unused.
+bsm_carrier_SPARE_USED ?=
+bsm_top_SPARE_USED     ?=
 
 .PHONY: check-physical check-physical-carrier check-physical-top check-ir-scaled check-physical-bad
 
@@ -14,20 +20,20 @@ PHYSICAL_IR_GOOD ?= build/signoff/bsm_carrier/report.json
 # ---------------------------------------------------------------------------
 check-physical: check-physical-carrier check-physical-top
 
-check-physical-carrier: $(bsm_carrier_DIR)/final.odb
-	@mkdir -p $(bsm_carrier_DIR)/reports
-	@status=0; LEVEL=bsm_carrier CHECK_DB=$< $(OPENROAD) scripts/check_physical.tcl \
-	    > $(bsm_carrier_DIR)/reports/physical_check.log 2>&1 || status=$$?; \
-	grep -E "^(PASS|FAIL|check_physical|Error|\[ERROR)" $(bsm_carrier_DIR)/reports/physical_check.log \
-	    | tee $(bsm_carrier_DIR)/reports/physical_check.rpt; \
+check-physical-carrier: $(RELEASE_DIR)/bsm_carrier/final.odb $(bsm_carrier_SPARE_USED)
+	@mkdir -p $(RELEASE_DIR)/bsm_carrier/reports
+	@status=0; LEVEL=bsm_carrier CHECK_DB=$< SPARE_USED=$(bsm_carrier_SPARE_USED) $(OPENROAD) scripts/check_physical.tcl \
+	    > $(RELEASE_DIR)/bsm_carrier/reports/physical_check.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|check_physical|Error|\[ERROR)" $(RELEASE_DIR)/bsm_carrier/reports/physical_check.log \
+	    | tee $(RELEASE_DIR)/bsm_carrier/reports/physical_check.rpt; \
 	exit $$status
 
-check-physical-top: $(bsm_top_DIR)/final.odb
-	@mkdir -p $(bsm_top_DIR)/reports
-	@status=0; LEVEL=bsm_top CHECK_DB=$< $(OPENROAD) scripts/check_physical.tcl \
-	    > $(bsm_top_DIR)/reports/physical_check.log 2>&1 || status=$$?; \
-	grep -E "^(PASS|FAIL|check_physical|Error|\[ERROR)" $(bsm_top_DIR)/reports/physical_check.log \
-	    | tee $(bsm_top_DIR)/reports/physical_check.rpt; \
+check-physical-top: $(RELEASE_DIR)/bsm_top/final.odb
+	@mkdir -p $(RELEASE_DIR)/bsm_top/reports
+	@status=0; LEVEL=bsm_top CHECK_DB=$< SPARE_USED=$(bsm_top_SPARE_USED) $(OPENROAD) scripts/check_physical.tcl \
+	    > $(RELEASE_DIR)/bsm_top/reports/physical_check.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|check_physical|Error|\[ERROR)" $(RELEASE_DIR)/bsm_top/reports/physical_check.log \
+	    | tee $(RELEASE_DIR)/bsm_top/reports/physical_check.rpt; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -46,6 +52,13 @@ check-ir-scaled: $(SIGNOFF_REPORTS)
 # at 1.7%. It also stands in for the top's report until the top has a routed
 # sign-off run, so the pair with the good report must pass. A check that
 # does not run prints no FAIL line and fails this target too.
+# Lists of used spare cells are written from both databases. With every
+# gate of the west half's groups in use the reach must fail, a list naming
+# a functional flop and an absent cell or a list that is missing must be
+# refused, and the bad database must still fail its groups and inputs with
+# one intact gate of each kind in use in every group. One gate of each kind
+# in use in the 14 central groups of the routed partition must pass every
+# spare rule.
 check-physical-bad: $(bsm_carrier_DIR)/final.odb $(bsm_carrier_DIR)/7_detail_place.odb $(PHYSICAL_IR_GOOD)
 	@mkdir -p $(PHYSICAL_DIR)
 	@GOOD_DB=$(bsm_carrier_DIR)/final.odb BAD_DB=$(PHYSICAL_DIR)/bsm_carrier_bad.odb \
@@ -56,6 +69,19 @@ check-physical-bad: $(bsm_carrier_DIR)/final.odb $(bsm_carrier_DIR)/7_detail_pla
 	    > $(PHYSICAL_DIR)/bad_database.rpt 2>&1 || true
 	@LEVEL=bsm_carrier CHECK_DB=$(bsm_carrier_DIR)/7_detail_place.odb $(OPENROAD) scripts/check_physical.tcl \
 	    > $(PHYSICAL_DIR)/placed_database.rpt 2>&1 || true
+	@for side in good:$(bsm_carrier_DIR)/final.odb bad:$(PHYSICAL_DIR)/bsm_carrier_bad.odb; do \
+	    USED_DB=$${side#*:} USED_LISTS=$(PHYSICAL_DIR)/used_$${side%%:*} $(OPENROAD) $(PHYSICAL_BAD)/spare_used_lists.tcl \
+	        > $(PHYSICAL_DIR)/used_$${side%%:*}.log 2>&1 || { tail -20 $(PHYSICAL_DIR)/used_$${side%%:*}.log; exit 1; }; \
+	done
+	@for case in "used_central good central" "used_region good region" "used_foreign good foreign" \
+	             "used_missing good missing" "used_broken bad every"; do \
+	    set -- $$case; database=$(bsm_carrier_DIR)/final.odb; \
+	    [ $$2 = good ] || database=$(PHYSICAL_DIR)/bsm_carrier_bad.odb; \
+	    LEVEL=bsm_carrier CHECK_DB=$$database SPARE_USED=$(PHYSICAL_DIR)/used_$$2/$$3.txt $(OPENROAD) scripts/check_physical.tcl \
+	        > $(PHYSICAL_DIR)/$$1.rpt 2>&1 || true; \
+	done
+	@[ $$(grep -cE "^PASS spare_(used|groups|reach|share|inputs) " $(PHYSICAL_DIR)/used_central.rpt) = 5 ] \
+	    || { grep -E "^(PASS|FAIL) spare_" $(PHYSICAL_DIR)/used_central.rpt; echo "check-physical-bad: the central list of used cells fails"; exit 1; }
 	@python3 $(PHYSICAL_BAD)/ir_reports_bad.py $(PHYSICAL_IR_GOOD) $(PHYSICAL_DIR)
 	@python3 scripts/check_ir_scaled.py --partition $(PHYSICAL_IR_GOOD) --top $(PHYSICAL_DIR)/bsm_top_standin.json \
 	    > $(PHYSICAL_DIR)/ir_good.rpt 2>&1 || { cat $(PHYSICAL_DIR)/ir_good.rpt; echo "check-physical-bad: the good reports fail"; exit 1; }
@@ -63,7 +89,9 @@ check-physical-bad: $(bsm_carrier_DIR)/final.odb $(bsm_carrier_DIR)/7_detail_pla
 	    > $(PHYSICAL_DIR)/ir_bad.rpt 2>&1 || true
 	@missed=0; \
 	for expected in "bad_database spare_groups" "bad_database spare_reach" "bad_database spare_share" \
-	                "bad_database spare_inputs" "bad_database decap" "placed_database utilization" "ir_bad drop VDD"; do \
+	                "bad_database spare_inputs" "bad_database decap" "placed_database utilization" "ir_bad drop VDD" \
+	                "used_region spare_reach" "used_foreign spare_used" "used_missing spare_used" \
+	                "used_broken spare_groups" "used_broken spare_inputs"; do \
 	    set -- $$expected; report=$(PHYSICAL_DIR)/$$1.rpt; shift; \
 	    grep -E "^FAIL $$* " $$report || { echo "check-physical-bad: $$* did not fail on its bad input"; missed=1; }; \
 	done; \

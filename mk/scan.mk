@@ -9,23 +9,23 @@ SCAN_BAD     := tests/cases/scan_bad/make_bad.py
 
 .PHONY: scan-shift-carrier scan-shift-top scan-shift-bad
 
-scan-shift-carrier: $(bsm_carrier_DIR)/final.v
+scan-shift-carrier: $(RELEASE_DIR)/bsm_carrier/final.v
 	@$(SCAN_SHIFT) --level bsm_carrier --netlist $< $(SCAN_HOLD) $(SCAN_CARRIER) \
-	    --out $(BUILD)/scan_shift/bsm_carrier
+	    --out $(RELEASE_DIR)/scan_shift/bsm_carrier
 
 # The top's netlist holds the partition as a cell, so the partition's own
 # netlist is read as well.
-scan-shift-top: $(bsm_top_DIR)/final.v $(bsm_carrier_DIR)/final.v
-	@$(SCAN_SHIFT) --level bsm_top --netlist $(bsm_top_DIR)/final.v --netlist $(bsm_carrier_DIR)/final.v \
+scan-shift-top: $(RELEASE_DIR)/bsm_top/final.v $(RELEASE_DIR)/bsm_carrier/final.v
+	@$(SCAN_SHIFT) --level bsm_top --netlist $(RELEASE_DIR)/bsm_top/final.v --netlist $(RELEASE_DIR)/bsm_carrier/final.v \
 	    $(SCAN_HOLD) --hold trst_n=1 $(SCAN_CARRIER) --stitch-log bsm_top=$(bsm_top_DIR)/6_scan_stitch.log \
-	    --out $(BUILD)/scan_shift/bsm_top
+	    --out $(RELEASE_DIR)/scan_shift/bsm_top
 
 # The check must reject both spoiled netlists with status 1, and the held
 # reset must be found by the shift simulation, which is all that can see it.
 # Status 2 (the check did not run) fails this target as well.
-scan-shift-bad: $(bsm_carrier_DIR)/final.v
+scan-shift-bad: $(RELEASE_DIR)/bsm_carrier/final.v
 	@for mutation in swap reset; do \
-	    out=$(BUILD)/scan_shift/bad_$$mutation; \
+	    out=$(RELEASE_DIR)/scan_shift/bad_$$mutation; \
 	    python3 $(SCAN_BAD) $$mutation $< $$out/bsm_carrier.v || exit 1; \
 	    status=0; \
 	    $(SCAN_SHIFT) --level bsm_carrier --netlist $$out/bsm_carrier.v $(SCAN_HOLD) $(SCAN_CARRIER) \
@@ -37,5 +37,5 @@ scan-shift-bad: $(bsm_carrier_DIR)/final.v
 	    echo "scan-shift-bad: the check rejects the $$mutation case:"; \
 	    grep -E "^  " $$out/report.txt | sed "s/^/  /"; \
 	done
-	@grep -q "shift: .* wrong" $(BUILD)/scan_shift/bad_reset/report.txt \
+	@grep -q "shift: .* wrong" $(RELEASE_DIR)/scan_shift/bad_reset/report.txt \
 	    || { echo "scan-shift-bad: the shift simulation did not see the held reset"; exit 1; }

@@ -19,24 +19,47 @@ SIGNOFF_JOBS   ?= 6
 SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled scan-shift-carrier scan-shift-top \
                   bist-final xcheck handoff
 
-$(BUILD)/signoff_bsm_carrier.status: $(bsm_carrier_DIR)/final.gds $(ABSTRACT)/bsm_carrier.lef FORCE
-$(BUILD)/signoff_bsm_top.status: $(BUILD)/signoff_bsm_carrier.status $(bsm_top_DIR)/final.gds FORCE
+# Release 1.1 is signed off on the ECO's build, whose top is release 1.0's
+# top read with the ECO partition. Release 1.0 keeps its own target.
+ifeq ($(RELEASE),1.1)
+SIGNOFF_CARRIER_INPUTS := $(ECO1_CARRIER)/final.gds $(ECO1_CARRIER)/abstract/bsm_carrier.lef $(ECO1_CARRIER)/1_synth.v
+SIGNOFF_TOP_INPUTS     := $(ECO1_TOP)/final.gds $(ECO1_TOP)/1_synth.v
+else
+SIGNOFF_CARRIER_INPUTS := $(bsm_carrier_DIR)/final.gds $(ABSTRACT)/bsm_carrier.lef
+SIGNOFF_TOP_INPUTS     := $(bsm_top_DIR)/final.gds
+endif
 
-$(BUILD)/signoff_%.status:
-	@echo "$*: signoff run (-j $(SIGNOFF_JOBS))"
+$(RELEASE_DIR)/signoff_bsm_carrier.status: $(SIGNOFF_CARRIER_INPUTS) FORCE
+$(RELEASE_DIR)/signoff_bsm_top.status: $(RELEASE_DIR)/signoff_bsm_carrier.status $(SIGNOFF_TOP_INPUTS) FORCE
+
+$(RELEASE_DIR)/signoff_%.status:
+	@echo "$*$(RELEASE_SUFFIX): signoff run (-j $(SIGNOFF_JOBS))"
 	@status=0; \
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_$*.log 2>&1 || status=$$?; \
+	signoff run signoff/$*$(RELEASE_SUFFIX).toml -j $(SIGNOFF_JOBS) --record > $(RELEASE_DIR)/signoff_$*.log 2>&1 || status=$$?; \
 	echo $$status > $@; \
-	echo "$*: $$(tail -1 $(BUILD)/signoff_$*.log)"
+	echo "$*$(RELEASE_SUFFIX): $$(tail -1 $(RELEASE_DIR)/signoff_$*.log)"
 
-.PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(BUILD)/signoff_$(level).status)
+# The release runs follow only a passing sign-off, the partition first.
+.PHONY: signoff release signoff-1.0
+signoff: $(foreach level,$(LEVELS),$(RELEASE_DIR)/signoff_$(level).status)
 	@failed=""; \
 	for level in $(LEVELS); do \
-	    [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] && tail -1 $(BUILD)/signoff_$$level.log | grep -q "SIGNOFF PASS" \
+	    [ "$$(cat $(RELEASE_DIR)/signoff_$$level.status)" = 0 ] && tail -1 $(RELEASE_DIR)/signoff_$$level.log | grep -q "SIGNOFF PASS" \
 	        || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "signoff: release $(RELEASE) failed:$$failed"; exit 1; fi
+	@$(MAKE) --no-print-directory release
+
+release:
+	@for level in $(LEVELS); do \
+	    name=$$level$(RELEASE_SUFFIX); \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
+	        > $(RELEASE_DIR)/release_$$level.log 2>&1 || { tail -5 $(RELEASE_DIR)/release_$$level.log; exit 1; }; \
+	    echo "$$name: $$(tail -1 $(RELEASE_DIR)/release_$$level.log)"; \
+	done
+
+signoff-1.0:
+	@$(MAKE) --no-print-directory signoff RELEASE=1.0

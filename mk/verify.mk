@@ -10,10 +10,12 @@ TEST_CHECKS ?= lock,design,bench,mutants,coverage
 # ---------------------------------------------------------------------------
 # Benches through the sign-off command
 # ---------------------------------------------------------------------------
-test:
-	@for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only $(TEST_CHECKS) -j $(THREADS) \
-	        --out build/signoff/$$level.test || exit 1; \
+# Release 1.0's configurations read the frozen sources, release 1.1's the
+# patched copy.
+test: eco1-src
+	@for name in $(LEVELS) $(addsuffix _eco1,$(LEVELS)); do \
+	    signoff run signoff/$$name.toml --only $(TEST_CHECKS) -j $(THREADS) \
+	        --out build/signoff/$$name.test || exit 1; \
 	done
 
 # ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@ set level      $::env(LEVEL)
 set db         $::env(HANDOFF_DB)
 set out        $::env(HANDOFF_OUT)
 set partitions [expr {[info exists ::env(PARTITIONS)] ? $::env(PARTITIONS) : ""}]
+set used_file  [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
 if {![file exists $db]} {
     error "spares: no database $db"
 }
@@ -60,42 +61,89 @@ if {[llength $flops] == 0} {
     error "spares $level: no flop outside the spare groups"
 }
 
-# Own cells, as rows of held_by, instance, group, cell, type, x, y
+# ---------------------------------------------------------------------------
+# Cells taken by an ECO
+# ---------------------------------------------------------------------------
+# SPARE_USED names a list of the level's spare cells that a metal-only ECO
+# has taken, one a line, with # for comments.
+set used {}
+if {$used_file ne ""} {
+    if {![file isfile $used_file]} {
+        error "spares: no list $used_file"
+    }
+    set input [open $used_file]
+    foreach line [split [read $input] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string index $name 0] eq "#"} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_(\d+)_} $name -> group] || ![dict exists $groups $group]} {
+            error "spares $level: $name in $used_file is not a spare cell"
+        }
+        dict set used $name 1
+    }
+    close $input
+    if {[dict size $used] == 0} {
+        error "spares $level: $used_file names no cell"
+    }
+}
+
+# Own cells, as rows of held_by, instance, group, cell, type, x, y, used
 set cells {}
 foreach group [lsort -integer [dict keys $groups]] {
     foreach inst [lsort -dictionary [lmap inst [dict get $groups $group] {$inst getName}]] {
         set inst [$block findInst $inst]
-        lappend cells [list $level "" spare_$group [$inst getName] [[$inst getMaster] getName] {*}[center $inst]]
+        lappend cells [list $level "" spare_$group [$inst getName] [[$inst getMaster] getName] {*}[center $inst] \
+            [expr {[dict exists $used [$inst getName]] ? "yes" : "no"}]]
     }
 }
 
 # ---------------------------------------------------------------------------
 # Reach
 # ---------------------------------------------------------------------------
-# Each flop's distance to the nearest spare cell of its own level, x plus y
-# between cell centres, as in the physical check.
-set reach  200.0
-set points [lmap cell $cells {lrange $cell 5 6}]
-set worst      0.0
-set worst_flop ""
-set beyond     0
-foreach flop $flops {
-    lassign [center $flop] fx fy
-    set nearest Inf
-    foreach point $points {
-        lassign $point px py
-        set distance [expr {abs($fx - $px) + abs($fy - $py)}]
-        if {$distance < $nearest} {
-            set nearest $distance
+# Each flop's distance to the nearest unused spare cell of each kind of its
+# own level, x plus y between cell centres, as in the physical check.
+set reach 200.0
+set kinds {
+    flop  {^sg13g2_\w*df}
+    nand2 {^sg13g2_nand2_\d+$}
+    nor2  {^sg13g2_nor2_\d+$}
+    inv   {^sg13g2_inv_\d+$}
+    buf   {^sg13g2_buf_\d+$}
+}
+set points {}
+foreach cell $cells {
+    lassign $cell - - - - type x y in_use
+    if {$in_use eq "yes"} continue
+    foreach {kind pattern} $kinds {
+        if {[regexp $pattern $type]} {
+            dict lappend points $kind [list $x $y]
         }
     }
-    if {$nearest > $reach} {
-        incr beyond
+}
+set worst  [dict map {kind pattern} $kinds {list 0.0 ""}]
+set beyond 0
+foreach flop $flops {
+    lassign [center $flop] fx fy
+    set short 0
+    foreach kind [dict keys $kinds] {
+        set nearest Inf
+        if {[dict exists $points $kind]} {
+            foreach point [dict get $points $kind] {
+                lassign $point px py
+                set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+                if {$distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+        }
+        if {$nearest > $reach} {
+            set short 1
+        }
+        if {$nearest > [lindex [dict get $worst $kind] 0]} {
+            dict set worst $kind [list $nearest [$flop getName]]
+        }
     }
-    if {$nearest > $worst} {
-        set worst      $nearest
-        set worst_flop [$flop getName]
-    }
+    incr beyond $short
 }
 
 # ---------------------------------------------------------------------------
@@ -119,7 +167,7 @@ proc place {orient origin x y} {
 
 set copies {}
 foreach partition $partitions {
-    set map  [read_table $out/${partition}_cells.csv "held_by,instance,group,cell,type,x_um,y_um"]
+    set map  [read_table $out/${partition}_cells.csv "held_by,instance,group,cell,type,x_um,y_um,used"]
     set pins [read_table $::env(PINS_DIR)/${partition}_signals.csv \
         "name,direction,edge,layer,x_um,y_um,width_um,height_um"]
     if {[llength $map] == 0 || [llength $pins] == 0} {
@@ -151,8 +199,8 @@ foreach partition $partitions {
             }
         }
         foreach row $map {
-            lassign $row held_by - group cell type x y
-            lappend cells [list $held_by [$inst getName] $group $cell $type {*}[place $orient $origin $x $y]]
+            lassign $row held_by - group cell type x y in_use
+            lappend cells [list $held_by [$inst getName] $group $cell $type {*}[place $orient $origin $x $y] $in_use]
         }
         dict lappend copies $partition [$inst getName]
     }
@@ -163,20 +211,21 @@ foreach partition $partitions {
 # ---------------------------------------------------------------------------
 file mkdir $out
 set output [open $out/${level}_cells.csv w]
-puts $output "held_by,instance,group,cell,type,x_um,y_um"
+puts $output "held_by,instance,group,cell,type,x_um,y_um,used"
 foreach cell $cells {
     puts $output [join [lreplace $cell 5 6 {*}[lmap value [lrange $cell 5 6] {format %.3f $value}]] ,]
 }
 close $output
 
-# One row a group: cell types with their counts and the mean of the centres
+# One row a group: cell types with their counts, the mean of the centres
+# and the number of cells in use
 set summary {}
 foreach cell $cells {
-    lassign $cell held_by instance group - type x y
-    dict lappend summary [list $held_by $instance $group] [list $type $x $y]
+    lassign $cell held_by instance group - type x y in_use
+    dict lappend summary [list $held_by $instance $group] [list $type $x $y $in_use]
 }
 set output [open $out/${level}_groups.csv w]
-puts $output "held_by,instance,group,cells,types,x_um,y_um"
+puts $output "held_by,instance,group,cells,types,x_um,y_um,used"
 dict for {key members} $summary {
     set types {}
     foreach member $members {
@@ -184,9 +233,10 @@ dict for {key members} $summary {
     }
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
-    puts $output [format "%s,%d,%s,%.3f,%.3f" [join $key ,] [llength $members] \
+    puts $output [format "%s,%d,%s,%.3f,%.3f,%d" [join $key ,] [llength $members] \
         [join [lmap {type count} [lsort -stride 2 $types] {expr {"$type:$count"}}] " "] \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+        [llength [lsearch -all -exact -index 3 $members yes]]]
 }
 close $output
 
@@ -194,9 +244,12 @@ set own [llength [lmap cell $cells {expr {[lindex $cell 0] eq $level ? 1 : [cont
 set output [open $out/${level}_reach.txt w]
 puts $output [format "%-24s %s" level $level]
 puts $output [format "%-24s %d (%d cells)" "own groups" [dict size $groups] $own]
+puts $output [format "%-24s %d%s" "own cells in use" [dict size $used] [expr {$used_file ne "" ? " (listed in $used_file)" : ""}]]
 puts $output [format "%-24s %d" flops [llength $flops]]
-puts $output [format "%-24s %.1f um (%s)" "worst flop to spare" $worst $worst_flop]
-puts $output [format "%-24s %d" [format "flops beyond %.0f um" $reach] $beyond]
+dict for {kind value} $worst {
+    puts $output [format "%-24s %.1f um (%s)" "worst to unused $kind" {*}$value]
+}
+puts $output [format "%-24s %d (of an unused cell of some kind)" [format "flops beyond %.0f um" $reach] $beyond]
 dict for {partition instances} $copies {
     set count [llength [lsort -unique [lmap cell $cells {
         expr {[lindex $cell 0] eq $partition ? [lindex $cell 2] : [continue]}

@@ -1,0 +1,177 @@
+# ---------------------------------------------------------------------------
+# route.tcl : ECO nets routed with every other wire held
+# ---------------------------------------------------------------------------
+# The detailed router moves neighbouring wires of a routed database, even
+# fixed ones. This scratch session is read from the edited DEF and turns
+# every wire into special wiring, which the router leaves alone. A net that
+# keeps its wire gets a branch only: its old wire is held on a net of its
+# own, and the net is routed from the new pins to a pin drawn on the old
+# wire's Metal2 and Metal3. Only the new routing is taken back into the
+# database.
+set_thread_count $::env(THREADS)
+set build_dir $::env(BUILD_DIR)
+source flow/eco1/wires.tcl
+
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $build_dir/1_edit.def
+
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set layers $::env(ECO_LAYERS)
+
+set input [open $build_dir/eco_nets.txt]
+foreach line [split [string trim [read $input]] \n] {
+    dict set eco_nets [lindex $line 0] [lrange $line 1 end]
+}
+close $input
+
+# ---------------------------------------------------------------------------
+# Held wires
+# ---------------------------------------------------------------------------
+# Pieces become special wires of the truncated kind, which the router reads
+# as the rectangles given.
+proc hold {net pieces} {
+    set tech    [[ord::get_db] getTech]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach piece $pieces {
+        if {[lindex $piece 0] eq "via"} {
+            lassign $piece kind layer name x y
+            odb::dbSBox_create $special [find_via $name] $x $y COREWIRE
+            continue
+        }
+        lassign [lindex [piece_rects $piece] 0] layer x1 y1 x2 y2
+        if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+            incr x2
+        }
+        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE
+    }
+}
+
+proc hold_rects {net rects} {
+    set tech    [[ord::get_db] getTech]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach rect $rects {
+        lassign $rect layer x1 y1 x2 y2
+        if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+            incr x2
+        }
+        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 COREWIRE
+    }
+}
+
+set nets   [def_nets $build_dir/1_edit.def]
+set held   0
+set pieces 0
+dict for {name words} $nets {
+    if {[dict exists $eco_nets $name] && [lindex [dict get $eco_nets $name] 0] ne "trimmed"} continue
+    set net [$block findNet $name]
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set net_pieces [wire_pieces $words]
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+    hold $net $net_pieces
+    incr held
+    incr pieces [llength $net_pieces]
+}
+puts "route: $held nets held as special wiring ($pieces pieces)"
+
+# ---------------------------------------------------------------------------
+# Branches
+# ---------------------------------------------------------------------------
+set anchors 0
+dict for {name entry} $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "ECO net $name is missing"
+    }
+    lassign $entry kind pins
+    if {$kind eq "trimmed"} continue
+    if {$kind eq "route"} {
+        if {[$net getWire] ne "NULL"} {
+            error "$name still has a wire"
+        }
+        continue
+    }
+
+    # The new pins alone stay on the net
+    set new {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getName] in $pins} {
+            lappend new $iterm
+        } else {
+            $iterm disconnect
+        }
+    }
+    if {[llength $new] != [llength $pins]} {
+        error "$name: [llength $new] of the pins [join $pins {, }] found"
+    }
+
+    # The old wire's metal on the routing layers is drawn as the pin that the
+    # branch may reach anywhere, and the rest of it (cuts, Metal1 and the
+    # layers above) is held, so that the branch never lies on a held shape of
+    # its own net.
+    set holder [odb::dbNet_create $block eco_hold_$anchors]
+    $holder setSpecial
+    set pieces [wire_pieces [dict get $nets $name]]
+    set part   0
+    foreach group [piece_groups $pieces] {
+        set pin_rects  {}
+        set held_rects {}
+        foreach index $group {
+            foreach rect [piece_rects [lindex $pieces $index]] {
+                if {[lindex $rect 0] in $layers} {
+                    lappend pin_rects $rect
+                } else {
+                    lappend held_rects $rect
+                }
+            }
+        }
+        if {$pin_rects eq ""} {
+            error "$name has a part with no wire on [join $layers {, }] to branch from"
+        }
+        hold_rects $holder $held_rects
+        set anchor [odb::dbBTerm_create $net eco_anchor_${anchors}_$part]
+        $anchor setIoType INPUT
+        set pin [odb::dbBPin_create $anchor]
+        foreach rect $pin_rects {
+            lassign $rect layer x1 y1 x2 y2
+            odb::dbBox_create $pin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        }
+        $pin setPlacementStatus FIRM
+        incr part
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr anchors
+}
+puts "route: $anchors nets branch from their old wires"
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set bottom [lindex $layers 0]
+set top    [lindex $layers end]
+set_routing_layers -signal $bottom-$top
+global_route -allow_congestion -verbose
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -output_maze $build_dir/eco_maze.log \
+    -disable_via_gen \
+    -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1
+
+set markers 0
+if {[file exists $build_dir/reports/eco_route_drc.rpt]} {
+    set markers [regexp -all -line {^\s*violation type} [exec cat $build_dir/reports/eco_route_drc.rpt]]
+}
+set open 0
+foreach name [dict keys $eco_nets] {
+    if {[lindex [dict get $eco_nets $name] 0] eq "trimmed"} continue
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+        puts "route: $name has no wire"
+        incr open
+    }
+}
+puts "route: [dict size $eco_nets] nets routed on $bottom to $top, $markers markers, $open without a wire"
+if {$markers > 0 || $open > 0} {
+    error "the ECO nets are not routed clean"
+}
+write_def $build_dir/2_route.def
