@@ -24,6 +24,7 @@ SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled scan-shift-carrier 
 ifeq ($(RELEASE),1.1)
 SIGNOFF_CARRIER_INPUTS := $(ECO1_CARRIER)/final.gds $(ECO1_CARRIER)/abstract/bsm_carrier.lef $(ECO1_CARRIER)/1_synth.v
 SIGNOFF_TOP_INPUTS     := $(ECO1_TOP)/final.gds $(ECO1_TOP)/1_synth.v
+SIGNOFF_CHECKS         += masks-eco1 eco1-picture
 else
 SIGNOFF_CARRIER_INPUTS := $(bsm_carrier_DIR)/final.gds $(ABSTRACT)/bsm_carrier.lef
 SIGNOFF_TOP_INPUTS     := $(bsm_top_DIR)/final.gds

@@ -288,6 +288,38 @@ proc trim {pieces given kept} {
             lappend remaining $piece
         }
     }
+
+    # A via left standing on nothing below would leave a landing under the
+    # minimum area, so it goes as well, until none is left.
+    set dropping 1
+    while {$dropping} {
+        set dropping 0
+        foreach piece $remaining index [lsearch -all $remaining *] {
+            if {[lindex $piece 0] ne "via" || [bottom_layer $piece] ni {Metal1 Metal2}} continue
+            set landing [lindex [lmap rect [piece_rects $piece] {
+                expr {[lindex $rect 0] eq [bottom_layer $piece] ? $rect : [continue]}
+            }] 0]
+            set standing 0
+            foreach other $remaining other_index [lsearch -all $remaining *] {
+                if {$other_index == $index} continue
+                foreach rect [piece_rects $other] {
+                    if {[rects_touch $rect $landing]} {
+                        set standing 1
+                    }
+                }
+            }
+            foreach iterm $kept {
+                if {[rects_touch [pin_rect $iterm] $landing]} {
+                    set standing 1
+                }
+            }
+            if {!$standing} {
+                set remaining [lreplace $remaining $index $index]
+                set dropping 1
+                break
+            }
+        }
+    }
     set result {}
     set parts  0
     foreach group [piece_groups $remaining] {

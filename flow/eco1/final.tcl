@@ -21,12 +21,14 @@ close $input
 # ---------------------------------------------------------------------------
 # Wiring of the ECO nets
 # ---------------------------------------------------------------------------
-# A net routed whole takes the scratch session's wiring as its wire, and a
-# branch is appended to the net's old wire. Every pin of each net must then
-# touch one connected set of its pieces.
+# A net routed whole takes the scratch session's wiring as its wire. A net
+# with a branch is written again from its old pieces, split where the branch
+# meets them, and the branch. Every pin of each net must then touch one
+# connected set of its pieces.
 set routes [def_nets $build_dir/2_route.def]
 set edited [def_nets $build_dir/1_edit.def]
 set added  0
+set joins  0
 dict for {name kind} $eco_nets {
     set net    [$block findNet $name]
     set pieces {}
@@ -40,12 +42,11 @@ dict for {name kind} $eco_nets {
     if {$kind eq "trimmed"} {
         set all [wire_pieces [dict get $edited $name]]
     } elseif {$kind eq "branch"} {
-        set spare [odb::dbNet_create $block eco_branch]
-        set wire  [odb::dbWire_create $spare]
-        encode_pieces $wire $pieces
-        [$net getWire] append $wire
-        odb::dbNet_destroy $spare
-        lappend all {*}[wire_pieces [dict get $edited $name]]
+        lassign [join_pieces [wire_pieces [dict get $edited $name]] $pieces] old jumpers
+        set all [concat $old $jumpers $pieces]
+        odb::dbWire_destroy [$net getWire]
+        encode_pieces [odb::dbWire_create $net] $all
+        incr joins [llength $jumpers]
     } else {
         if {[$net getWire] ne "NULL"} {
             error "$name already has a wire"
@@ -71,7 +72,7 @@ dict for {name kind} $eco_nets {
         error "$name: its pins lie on [llength [lsort -unique $joined]] separate parts"
     }
 }
-puts "final: [dict size $eco_nets] ECO nets wired with $added new pieces, every pin joined"
+puts "final: [dict size $eco_nets] ECO nets wired with $added new pieces and $joins jumpers, every pin joined"
 
 # ---------------------------------------------------------------------------
 # Antennas

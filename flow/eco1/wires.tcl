@@ -228,3 +228,92 @@ proc pieces_on_pin {pieces pin} {
     }
     return $found
 }
+
+# Points where a piece ends, with the metal layers it reaches there
+proc piece_points {piece} {
+    switch [lindex $piece 0] {
+        segment {
+            lassign $piece kind layer x1 y1 x2 y2
+            return [list [list $layer $x1 $y1] [list $layer $x2 $y2]]
+        }
+        via {
+            lassign $piece kind layer name x y
+            set via [find_via $name]
+            return [list [list [[$via getBottomLayer] getName] $x $y] [list [[$via getTopLayer] getName] $x $y]]
+        }
+    }
+    return {}
+}
+
+# New wiring joined to an old wire in the way the extractor follows it: an
+# old segment that a new piece meets between its ends is split there, and a
+# point off the old segment's centre line, or off the point that an old via
+# or patch stands on, gets a jumper of no extension inside the two shapes. Returns the old pieces, split,
+# and the jumpers.
+proc join_pieces {old new} {
+    set tech   [[ord::get_db] getTech]
+    set splits [dict create]
+    set jumpers {}
+    foreach piece $new {
+        foreach point [piece_points $piece] {
+            lassign $point layer x y
+            foreach old_piece $old index [lsearch -all $old *] {
+                set rects [lmap rect [piece_rects $old_piece] {expr {[lindex $rect 0] eq $layer ? $rect : [continue]}}]
+                if {$rects eq ""} continue
+                lassign [lindex $rects 0] rect_layer rx1 ry1 rx2 ry2
+                if {$x < $rx1 || $x > $rx2 || $y < $ry1 || $y > $ry2} continue
+                if {[lindex $old_piece 0] eq "segment"} {
+                    lassign $old_piece kind segment_layer x1 y1 x2 y2
+                    if {$y1 == $y2} {
+                        set along [expr {max(min($x1, $x2), min($x, max($x1, $x2)))}]
+                        set foot  [list $along $y1]
+                    } else {
+                        set along [expr {max(min($y1, $y2), min($y, max($y1, $y2)))}]
+                        set foot  [list $x1 $along]
+                    }
+                    if {$foot ne [list $x1 $y1] && $foot ne [list $x2 $y2]} {
+                        dict lappend splits $index $foot
+                    }
+                } elseif {[lindex $old_piece 0] eq "via"} {
+                    set foot [lrange $old_piece 3 4]
+                } else {
+                    set foot [lrange $old_piece 2 3]
+                }
+                lassign $foot fx fy
+                if {$fx != $x && $fy != $y} {
+                    lappend jumpers [list segment $layer $fx $fy $x $fy 0 0] [list segment $layer $x $fy $x $y 0 0]
+                } elseif {$fx != $x || $fy != $y} {
+                    lappend jumpers [list segment $layer $fx $fy $x $y 0 0]
+                }
+            }
+        }
+    }
+    set result {}
+    foreach piece $old index [lsearch -all $old *] {
+        if {![dict exists $splits $index]} {
+            lappend result $piece
+            continue
+        }
+        lassign $piece kind layer x1 y1 x2 y2 ext1 ext2
+        set horizontal [expr {$y1 == $y2}]
+        set stops [lsort -unique -integer [lmap foot [dict get $splits $index] {lindex $foot [expr {$horizontal ? 0 : 1}]}]]
+        set start [expr {$horizontal ? $x1 : $y1}]
+        set end   [expr {$horizontal ? $x2 : $y2}]
+        if {$start > $end} {
+            set stops [lreverse $stops]
+        }
+        set previous $start
+        set previous_ext $ext1
+        foreach stop [concat $stops [list $end]] {
+            set next_ext [expr {$stop == $end ? $ext2 : -1}]
+            if {$horizontal} {
+                lappend result [list segment $layer $previous $y1 $stop $y1 $previous_ext $next_ext]
+            } else {
+                lappend result [list segment $layer $x1 $previous $x1 $stop $previous_ext $next_ext]
+            }
+            set previous $stop
+            set previous_ext -1
+        }
+    }
+    list $result $jumpers
+}
