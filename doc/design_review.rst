@@ -218,3 +218,71 @@ check.
        carrier that could have paired.
      - The pairing wins.
      - ``bsm_top:+test=skew``; ``align_pipeline.m`` (``timeout_first``)
+
+4 Release 1.1 plan
+==================
+
+The plan of release 1.1 (the code 10000 written as 10001, made in metal on the
+partition's spare cells with release 1.0's base layers kept) was read against
+the RTL, the flow and the sign-off's ``frozen``, ``equiv`` and ``rtl`` checks.
+Each finding below was fixed in the plan before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1
+     - Editing ``rtl/`` makes a clean ``make signoff`` synthesize the new RTL
+       for the "1.0" partition, so the ECO's start is not release 1.0 and the
+       base-layer comparison means nothing.
+     - High
+     - ``rtl/``, the model, the benches and the flow stay as released. The
+       RTL, model and bench changes are patches in ``eco/eco1/`` that make
+       applies to a copy, and the ECO stage starts only when release 1.0's
+       final netlists and DEFs match their committed SHA-256 sums.
+     - The sum check (``build/eco1/*_start.ok``) in ``make signoff``; run
+       eco1 rebuilt release 1.0 from an empty build folder and matched all
+       four sums
+   * - ECO2
+     - A bench case for every lane cannot be written: lane 7 never carries
+       10000, so a fix there would be gates that no test reaches.
+     - Medium
+     - The specification (section 11.1) derives the lanes and modulations
+       that can give 10000, and the fix is made on lanes 0 to 6 only.
+     - ``bsm_carrier_eco1:+test=range`` drives every reachable case and fails
+       on release 1.0's RTL (``make range-bad``, in CI); the mutant draw of
+       ``make test``
+   * - ECO3
+     - The spare-input rule of ``make check-physical`` needs every spare
+       input tied, which the ECO undoes, and reach would still count the used
+       cells.
+     - Medium
+     - The ECO writes its list of used cells. The check skips them in the
+       tie-off rule and measures reach (per kind) and share over the unused
+       cells.
+     - ``make check-physical`` on the 1.1 build; the used-list cases of
+       ``make check-physical-bad``
+   * - ECO4
+     - The spare stage set ``dont_touch`` on the spare gates, tie cells and
+       tie nets, so disconnecting an input stops the ECO script.
+     - Medium
+     - The ECO clears it on the chosen cells and their tie nets, and sets it
+       again on what stays spare.
+     - The ECO stage (``flow/eco1/edit.tcl``, ``flow/eco1/final.tcl``) in
+       ``make signoff``
+   * - ECO5
+     - Release 1.0 and 1.1 share the build paths: the top's configuration,
+       flat timing, the physical checks and the hand-off would read the 1.0
+       partition, a change of its views would rerun the top's layout, and the
+       top's ``levels`` check would read a run on another GDS.
+     - High
+     - The ECO writes to ``build/eco1/`` and has its own sign-off
+       configurations. The 1.1 top is release 1.0's top database with the ECO
+       partition's views, its GDS streamed again from release 1.0's DEF.
+     - The top's ``frozen`` check (netlist and every layer kept) and its
+       ``levels`` check on the ECO partition's run, in run eco1

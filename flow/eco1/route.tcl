@@ -61,6 +61,14 @@ proc hold_rects {net rects} {
     }
 }
 
+# Distance between two rectangles, along x plus y, layers aside
+proc rect_distance {a b} {
+    lassign $a layer_a ax1 ay1 ax2 ay2
+    lassign $b layer_b bx1 by1 bx2 by2
+    expr {max(0, $bx1 - $ax2, $ax1 - $bx2) + max(0, $by1 - $ay2, $ay1 - $by2)}
+}
+
+set reach  [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
 set nets   [def_nets $build_dir/1_edit.def]
 set held   0
 set pieces 0
@@ -108,28 +116,47 @@ dict for {name entry} $eco_nets {
         error "$name: [llength $new] of the pins [join $pins {, }] found"
     }
 
-    # The old wire's metal on the routing layers is drawn as the pin that the
-    # branch may reach anywhere, and the rest of it (cuts, Metal1 and the
-    # layers above) is held, so that the branch never lies on a held shape of
-    # its own net.
+    # Each part of the old wire gets a pin of its own, drawn on its metal of
+    # the routing layers within 25 um of the part's piece nearest the new
+    # pins (or, with none, nearest the middle of the old wire), so that the
+    # branch stays short. The rest of the part is held, cuts, Metal1 and the
+    # layers above too, so that the branch lands on the pin and never on a
+    # held shape of its own net.
     set holder [odb::dbNet_create $block eco_hold_$anchors]
     $holder setSpecial
     set pieces [wire_pieces [dict get $nets $name]]
-    set part   0
+    set boxes  [lmap iterm $new {pin_rect $iterm}]
+    if {$boxes eq ""} {
+        set boxes [concat {*}[lmap piece $pieces {piece_rects $piece}]]
+    }
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap box $boxes {expr {[lindex $box 1] + [lindex $box 3]}}]] / (2 * [llength $boxes])}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap box $boxes {expr {[lindex $box 2] + [lindex $box 4]}}]] / (2 * [llength $boxes])}]
+    set part 0
     foreach group [piece_groups $pieces] {
-        set pin_rects  {}
+        set routing {}
         set held_rects {}
         foreach index $group {
             foreach rect [piece_rects [lindex $pieces $index]] {
                 if {[lindex $rect 0] in $layers} {
-                    lappend pin_rects $rect
+                    lappend routing $rect
                 } else {
                     lappend held_rects $rect
                 }
             }
         }
-        if {$pin_rects eq ""} {
+        if {$routing eq ""} {
             error "$name has a part with no wire on [join $layers {, }] to branch from"
+        }
+        set nearest [lindex [lsort -integer -index 0 [lmap rect $routing {
+            list [rect_distance $rect [list [lindex $rect 0] $middle_x $middle_y $middle_x $middle_y]] $rect
+        }]] 0 1]
+        set pin_rects {}
+        foreach rect $routing {
+            if {[rect_distance $rect [list [lindex $rect 0] {*}[lrange $nearest 1 4]]] <= $reach} {
+                lappend pin_rects $rect
+            } else {
+                lappend held_rects $rect
+            }
         }
         hold_rects $holder $held_rects
         set anchor [odb::dbBTerm_create $net eco_anchor_${anchors}_$part]
@@ -170,7 +197,8 @@ foreach name [dict keys $eco_nets] {
         incr open
     }
 }
-puts "route: [dict size $eco_nets] nets routed on $bottom to $top, $markers markers, $open without a wire"
+set routed [llength [lmap {name entry} $eco_nets {expr {[lindex $entry 0] eq "trimmed" ? [continue] : $name}}]]
+puts "route: $routed nets routed on $bottom to $top, $markers markers, $open without a wire"
 if {$markers > 0 || $open > 0} {
     error "the ECO nets are not routed clean"
 }
