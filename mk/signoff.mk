@@ -7,8 +7,10 @@
 # the same GDS file. Each level's run is a target of its own, so that with
 # `make -j 2 signoff` the partition's run goes on beside the top's flow.
 # Each step runs even when one before it fails (a run's exit status is
-# kept in a file), and the target fails at the end if any did. The hand-off
-# views are built last, from the same databases.
+# kept in a file), and the target fails at the end if any did. The own
+# checks and the hand-off views follow on the same databases, and each
+# level's release run follows its own passing run. RELEASE (1.1 unless set)
+# names the release signed off; `make signoff-1.0` signs off release 1.0.
 #
 # SIGNOFF_JOBS is the cores of each sign-off run. The top's DRC decks run
 # side by side within it, and their memory grows with their number: a run
@@ -32,6 +34,7 @@ endif
 
 $(RELEASE_DIR)/signoff_bsm_carrier.status: $(SIGNOFF_CARRIER_INPUTS) FORCE
 $(RELEASE_DIR)/signoff_bsm_top.status: $(RELEASE_DIR)/signoff_bsm_carrier.status $(SIGNOFF_TOP_INPUTS) FORCE
+$(RELEASE_DIR)/checks.status $(foreach level,$(LEVELS),$(RELEASE_DIR)/release_$(level).status): FORCE
 
 $(RELEASE_DIR)/signoff_%.status:
 	@echo "$*$(RELEASE_SUFFIX): signoff run (-j $(SIGNOFF_JOBS))"
@@ -40,27 +43,41 @@ $(RELEASE_DIR)/signoff_%.status:
 	echo $$status > $@; \
 	echo "$*$(RELEASE_SUFFIX): $$(tail -1 $(RELEASE_DIR)/signoff_$*.log)"
 
-# The release runs follow only a passing sign-off, the partition first.
-.PHONY: signoff release signoff-1.0
-signoff: $(foreach level,$(LEVELS),$(RELEASE_DIR)/signoff_$(level).status)
+# A level's release run follows its own passing run, so that with -j 2 the
+# partition's goes on beside the top's run and the top's beside the own
+# checks.
+$(RELEASE_DIR)/release_%.status: $(RELEASE_DIR)/signoff_%.status
+	@status=1; \
+	if [ "$$(cat $<)" = 0 ] && tail -1 $(RELEASE_DIR)/signoff_$*.log | grep -q "SIGNOFF PASS"; then \
+	    echo "$*$(RELEASE_SUFFIX): signoff run --release (-j $(SIGNOFF_JOBS))"; \
+	    status=0; \
+	    signoff run signoff/$*$(RELEASE_SUFFIX).toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$*$(RELEASE_SUFFIX) \
+	        > $(RELEASE_DIR)/release_$*.log 2>&1 || status=$$?; \
+	    echo "$*$(RELEASE_SUFFIX): $$(tail -1 $(RELEASE_DIR)/release_$*.log)"; \
+	else \
+	    echo "$*$(RELEASE_SUFFIX): no release run, the level's own run did not pass" > $(RELEASE_DIR)/release_$*.log; \
+	fi; \
+	echo $$status > $@
+
+# Own checks, each run even when one before it fails
+$(RELEASE_DIR)/checks.status: $(foreach level,$(LEVELS),$(RELEASE_DIR)/signoff_$(level).status)
 	@failed=""; \
-	for level in $(LEVELS); do \
-	    [ "$$(cat $(RELEASE_DIR)/signoff_$$level.status)" = 0 ] && tail -1 $(RELEASE_DIR)/signoff_$$level.log | grep -q "SIGNOFF PASS" \
-	        || failed="$$failed $$level"; \
-	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: release $(RELEASE) failed:$$failed"; exit 1; fi
-	@$(MAKE) --no-print-directory release
+	echo "$$failed" > $@
 
-release:
-	@for level in $(LEVELS); do \
-	    name=$$level$(RELEASE_SUFFIX); \
-	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) --release --out $(BUILD)/release/$$name \
-	        > $(RELEASE_DIR)/release_$$level.log 2>&1 || { tail -5 $(RELEASE_DIR)/release_$$level.log; exit 1; }; \
-	    echo "$$name: $$(tail -1 $(RELEASE_DIR)/release_$$level.log)"; \
-	done
+.PHONY: signoff signoff-1.0
+signoff: $(RELEASE_DIR)/checks.status $(foreach level,$(LEVELS),$(RELEASE_DIR)/release_$(level).status)
+	@failed="$$(cat $(RELEASE_DIR)/checks.status)"; \
+	for level in $(LEVELS); do \
+	    [ "$$(cat $(RELEASE_DIR)/signoff_$$level.status)" = 0 ] && tail -1 $(RELEASE_DIR)/signoff_$$level.log | grep -q "SIGNOFF PASS" \
+	        || failed="$$failed $$level"; \
+	    [ "$$(cat $(RELEASE_DIR)/release_$$level.status)" = 0 ] && tail -1 $(RELEASE_DIR)/release_$$level.log | grep -q "SIGNOFF PASS" \
+	        || failed="$$failed $$level-release"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: release $(RELEASE) failed:$$failed"; exit 1; fi; \
+	echo "signoff: release $(RELEASE) signed off at both levels, every own check passing, both release runs passing"
 
 signoff-1.0:
 	@$(MAKE) --no-print-directory signoff RELEASE=1.0
