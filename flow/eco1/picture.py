@@ -75,7 +75,7 @@ with open(paths["ECO_NETS"]) as lines:
             words = tcl_words(line.strip())
         except ValueError as error:
             fail(f"{paths['ECO_NETS']}: {error}")
-        if len(words) < 2 or words[1] not in ("route", "branch"):
+        if len(words) < 2 or words[1] not in ("route", "branch", "trimmed"):
             fail(f"{paths['ECO_NETS']}: bad line: {line.strip()}")
         eco_nets[words[0]] = words[1]
 if not eco_nets:
@@ -175,10 +175,13 @@ def wire_pieces(words):
     return segments, vias, patches
 
 
+# A trimmed net only lost pieces, and has no new wiring to draw.
 wiring = {}
-for name in eco_nets:
+for name, kind in eco_nets.items():
     if block.findNet(name) is None:
         fail(f"{paths['IN_DB']} has no net {name}")
+    if kind == "trimmed":
+        continue
     if name not in statements:
         fail(f"{name} has no routing in {paths['ECO_ROUTE_DEF']}")
     try:
