@@ -69,7 +69,7 @@ $(ECO1_CARRIER)/final.def $(ECO1_CARRIER)/final.v $(ECO1_CARRIER)/final.spef $(E
 
 # Abstract, one corner a session
 $(ECO1_CARRIER)/abstract/abstract.stamp: $(ECO1_CARRIER)/final.odb flow/abstract.tcl $(bsm_carrier_OPENROAD) FORCE
-	$(call stamp,$(bsm_carrier_SETTINGS))
+	$(call stamp,$(bsm_carrier_SETTINGS) ABSTRACT_SOURCE=final)
 $(ECO1_CARRIER)/abstract/bsm_carrier.lef: $(ECO1_CARRIER)/abstract/abstract.stamp
 	@echo "bsm_carrier: abstract of release 1.1"
 	@for corner in $(CORNERS); do \

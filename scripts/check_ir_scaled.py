@@ -29,8 +29,10 @@ def read_level(path, level):
             report = json.load(stream)
     except (OSError, ValueError) as error:
         raise Unreadable(f"{path}: {error}")
-    if report.get("name") != level:
-        raise Unreadable(f"{path} is the report of {report.get('name')!r}, not of {level}")
+    # A release's configuration of the level (bsm_carrier_eco1) counts as the level
+    name = report.get("name") or ""
+    if name != level and not name.startswith(level + "_"):
+        raise Unreadable(f"{path} is the report of {name!r}, not of {level}")
     if report.get("early"):
         raise Unreadable(f"{path} is an early run, which has no IR drop")
 

@@ -126,7 +126,7 @@ output_ns = [0.0, 1.0]
 # The top's database is release 1.0's, and only its GDS is streamed again,
 # with the partition of release 1.1.
 [frozen]
-start  = "build/bsm_top/final.odb"
+start  = "build/bsm_top/final.def"
 keep   = ["ports", "netlist", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 changes the partition alone"
