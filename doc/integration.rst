@@ -326,23 +326,35 @@ tie_high  ``sg13g2_tiehi``    1
 
 Every flop of a level must lie within 200 um of a spare cell of its own level,
 counted as x plus y between cell centres, and the groups take about 1.5% of
-the cell area. The figures of each level are listed below. They were measured
-by ``make check-physical`` in the closing run (commit 3e420c3), and the
-hand-off map gives the same.
+the cell area. After a metal-only fix has taken cells, every flop of that
+level must still have an unused cell of each kind (flop, NAND2, NOR2,
+inverter, buffer) within 200 um. The figures of each level are listed below,
+measured by ``make check-physical`` on the build of run eco1, to cells of the
+five kinds that are not in use. Cell counts include the tie cells. The closing
+run measured the first rule to any cell of a group, tie cells included
+(166.7 um and 181.9 um).
 
-===============  ======  =====  =====  ================  =========
-Level            Groups  Cells  Flops  Largest distance  Share of
-                                       to a spare        cell area
-===============  ======  =====  =====  ================  =========
-``bsm_carrier``  28      336    1,504  166.7 um          1.49%
-``bsm_top``      43      516    4,650  181.9 um          1.48%
-===============  ======  =====  =====  ================  =========
+===============  =======  ======  ======  =====  ================  ================  =========
+Level            Release  Groups  Unused  Flops  Largest distance  Largest distance  Share of
+                                  cells          to any kind       by kind           cell area
+===============  =======  ======  ======  =====  ================  ================  =========
+``bsm_carrier``  1.0      28      336     1,504  179.3 um          196.7 um (NAND2)  1.49%
+``bsm_carrier``  1.1      28      294     1,504  179.3 um          196.7 um (NAND2)  1.38%
+``bsm_top``      1.0      43      516     4,650  182.6 um          205.0 um (buf)    1.48%
+===============  =======  ======  ======  =====  ================  ================  =========
 
-A metal-only fix takes cells from the group nearest the logic to be changed. It
-disconnects their inputs from the tie cells and routes the new connections on
-the metal layers only, so the base layers are not changed. A spare flop needs no
-new clock wire, because it already hangs on the clock tree. A fix inside a
-partition changes the one ``bsm_carrier`` cell and therefore all four carriers.
+The top's groups were placed for the first rule, and two of its flops lie
+just beyond 200 um of a buffer (205.0 um) or a NAND2 (202.6 um). The top is not
+changed by release 1.1, and a fix at the top should take its gates from two
+groups where a flop is that far from the nearest group.
+
+A metal-only fix takes cells from the groups nearest the logic to be changed.
+It disconnects their inputs from the tie cells and routes the new connections
+on the metal layers only, so the base layers are not changed. A spare flop
+needs no new clock wire, because it already hangs on the clock tree. A fix
+inside a partition changes the one ``bsm_carrier`` cell and therefore all four
+carriers. The map's ``used`` column marks the cells that release 1.1 has taken
+(42 in each partition).
 
 8 Bring-up sequence
 ===================
@@ -358,3 +370,35 @@ The block is brought up in the following order.
 5. Read STATUS through the TAP until the aligned bit is set.
 
 Memory BIST is run with the datapath disabled, as given in section 6.2.
+
+9 Release 1.1
+=============
+
+Release 1.1 changes one function of the partition and nothing at the top.
+Every LLR of lanes 0 to 6 that release 1.0 wrote as 10000 (-16) is written as
+10001 (-15), so ``llr_data`` and ``ldpc_data`` carry -15 to 15 only; lane 7
+never carried -16. No port, pin, timing budget, clock, reset or power figure
+changes.
+
+The change is made in metal on the partition's spare cells. Its base layers
+and those of the top are release 1.0's, and the masks below change at both
+levels, the top's only through the partition cell it holds.
+
+=========  ===================================================
+Mask       Change
+=========  ===================================================
+Metal1     Via landings on the pins of the used gates and the
+           entry registers
+Via1       New vias to the used gates' pins
+Metal2     New wires and redrawn fill
+Via2       New vias between Metal2 and Metal3
+Metal3     New wires and redrawn fill
+=========  ===================================================
+
+The views of release 1.1 are written by ``make handoff`` into
+``build/eco1/handoff/``. The partition's GDS, netlist, SPEF and Liberty views
+are new. Its LEF is unchanged. The top's netlist, DEF and SPEF are release
+1.0's; its GDS holds the new partition, and its abstract views are written
+again on the partition's new Liberty views. The spare-cell maps mark the used
+cells. ``make handoff RELEASE=1.0`` writes release 1.0's views into
+``build/handoff/``.

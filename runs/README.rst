@@ -231,3 +231,25 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck (partitions as passing black boxes)
      - 81.2% of 4990 x 1225 um
      - closing.rst
+   * - eco1 (partition)
+     - ccfc297
+     - bsm_carrier_eco1
+     - release 1.0 rebuilt from an empty build folder and matched to its sums, ECO 1 on its spare cells, whole sign-off and ``--release``, SIGNOFF PASS both
+     - \+0.318
+     - 0
+     - \+0.020
+     - 0
+     - 0 on every deck
+     - 54.0% of 1190 x 794 um
+     - eco1.rst
+   * - eco1 (top)
+     - 2db216f
+     - bsm_top_eco1
+     - release 1.0's top with the ECO partition, GDS streamed again, whole sign-off and ``--release``, SIGNOFF PASS both
+     - \+0.160
+     - 0
+     - \+0.036
+     - 0
+     - 0 on every deck (partition as passing black box)
+     - 81.2% of 4990 x 1225 um
+     - eco1.rst

@@ -13,6 +13,20 @@ bsm_carrier,setup_slack_ns,0.317853
 bsm_carrier,synth_cells,27042
 bsm_carrier,timed_endpoints,19274
 bsm_carrier,wire_length_um,1.12802e+06
+bsm_carrier_eco1,bench_cycles,6920
+bsm_carrier_eco1,cell_area_um2,368907
+bsm_carrier_eco1,core_area_um2,944940
+bsm_carrier_eco1,die_area_um2,978470
+bsm_carrier_eco1,excepted_endpoints,6028
+bsm_carrier_eco1,exceptions,16
+bsm_carrier_eco1,hold_slack_ns,0.020324
+bsm_carrier_eco1,max_delays_ns,5
+bsm_carrier_eco1,period_ns,7.518
+bsm_carrier_eco1,power_mw,42.1089
+bsm_carrier_eco1,setup_slack_ns,0.317649
+bsm_carrier_eco1,synth_cells,27118
+bsm_carrier_eco1,timed_endpoints,19274
+bsm_carrier_eco1,wire_length_um,1.14285e+06
 bsm_top,bench_cycles,4313
 bsm_top,bench_llrs_per_cycle,32
 bsm_top,cell_area_um2,569433
@@ -28,3 +42,18 @@ bsm_top,setup_slack_ns,0.159933
 bsm_top,synth_cells,18752
 bsm_top,timed_endpoints,59606
 bsm_top,wire_length_um,2.48001e+06
+bsm_top_eco1,bench_cycles,4313
+bsm_top_eco1,bench_llrs_per_cycle,32
+bsm_top_eco1,cell_area_um2,569433
+bsm_top_eco1,core_area_um2,6.11086e+06
+bsm_top_eco1,die_area_um2,6.28705e+06
+bsm_top_eco1,excepted_endpoints,19800
+bsm_top_eco1,exceptions,36
+bsm_top_eco1,hold_slack_ns,0.03597
+bsm_top_eco1,max_delays_ns,20.018
+bsm_top_eco1,period_ns,7.518
+bsm_top_eco1,power_mw,243.864
+bsm_top_eco1,setup_slack_ns,0.159933
+bsm_top_eco1,synth_cells,18752
+bsm_top_eco1,timed_endpoints,59606
+bsm_top_eco1,wire_length_um,2.48001e+06

@@ -68,12 +68,44 @@ closing run (`runs/closing.rst`):
   31 checks, with DRC and LVS reading the partition's passing release run on
   the same GDS file.
 
-Nothing stands in `signoff/pending`, and nothing is open in either level's
-sign-off. Every figure in the table above comes from that run, except the
-bench and early-constraint rows, which name their own commits. The later
-commits change documents and the hand-off scripts only (the top's abstract
-joined `make handoff` after the closing run and was built from its
-databases); no RTL, constraint, flow or sign-off file changed after 3e420c3.
+Every figure in the table above comes from that run, except the bench and
+early-constraint rows, which name their own commits. `rtl/`, `tb/`, `model/`,
+the constraints and the flow of release 1.0 are kept as released, so that
+`make` rebuilds its databases exactly: run eco1 rebuilt both levels from an
+empty build folder and matched the SHA-256 sums of both final netlists and
+DEFs (`eco/eco1/release_1.0.sha256`). `make -j 2 signoff-1.0 THREADS=10` signs
+off release 1.0 on that build with its own configurations
+(`signoff/bsm_carrier.toml`, `signoff/bsm_top.toml`), and `RELEASE=1.0` points
+the own checks and `make handoff` at it. `make signoff-1.0` itself has not
+been run; release 1.0's sign-off record is the closing run.
+
+## Release 1.1
+
+Release 1.1 writes the LLR code 10000 (-16) as 10001 (-15) on lanes 0 to 6, for
+the LDPC decoder's sign-magnitude input (specification, section 11). It is a
+metal-only ECO of release 1.0 on the partition's spare cells: 42 gates from 14
+spare groups, 105 nets changed, routed on Metal2 and Metal3 with every other
+wire held. Five masks change at both levels (Metal1, Via1, Metal2, Via2,
+Metal3); the base layers and every layer from Via3 up are release 1.0's. The
+top is release 1.0's database read with the new partition, and only its GDS
+is streamed again. The record is `runs/eco1.rst`.
+
+The RTL, model and bench changes are the patches in `eco/eco1/`, applied by
+make to a copy in `build/eco1/src/`; the ECO stage is `flow/eco1/` on release
+1.0's final partition database, and its configurations are
+`signoff/bsm_carrier_eco1.toml` and `signoff/bsm_top_eco1.toml` with the same
+locked limits and a `[frozen]` table each.
+
+Release 1.1 is signed off on the build of run eco1: SIGNOFF PASS on
+`bsm_carrier_eco1` (30 checks, release run 31) and on `bsm_top_eco1` (31
+checks, release run 32), with flat timing (setup +0.143 ns, hold +0.020 ns),
+scaled IR (1.128% and 0.880%), scan shift (21 of 21 chains), memory BIST (13 of
+13 SRAMs), the reset check, the physical checks and the hand-off views (46)
+passing on the 1.1 build; the ECO's fix paths keep 3.303 ns of setup and 0.336
+ns of hold slack. The figures come from commits ccfc297 (ECO and partition)
+and 2db216f (top and the rerun checks). These steps ran in the same build
+folder but not as one `make signoff` from a clean checkout (`runs/eco1.rst`).
+`signoff/pending` is empty.
 
 ## RTL freeze
 
@@ -90,25 +122,29 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | **Test command.** The sign-off command's lock, design, bench, mutant and coverage checks on both levels |
+| `make test` | **Test command.** The sign-off command's lock, design, bench, mutant and coverage checks on both levels, for release 1.0 and for release 1.1 (the `_eco1` configurations on the patched copy) |
 | `make ci-flow CARRIER_ABSTRACT=7_detail_place` | Partition through detailed placement with its floorplan and scan check, the check shown failing on a spoiled floorplan, and `signoff run --early` on both levels (the top on its netlist, with views of the placed partition) |
 | `make carrier-place`, `make top-place` | Synthesis, floorplan, scan, grid and placement of a level (`-synth`, `-floorplan`, `-scan`, `-grid`, `-global`, `-stitch`, `-place`, `-timing`, `-check` for one stage) |
 | `make carrier-route`, `make carrier-gds`, `make carrier-picture` | Spare cells, clock tree, routing, antenna repair, fill and GDS of the partition, and its picture |
 | `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
 | `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale, routes the changed and open nets again, joins the router's gaps and `top-gds` draws the collectors' slits into the GDS |
-| `make -j 2 signoff THREADS=10` | Both levels rebuilt to GDS, `signoff run --record` on each (the partition's beside the top's flow, at `SIGNOFF_JOBS` cores, 6 by default), then every own check below; fails at the end unless both levels end with SIGNOFF PASS and every own check passes |
+| `make -j 2 signoff THREADS=10` | Release 1.1: release 1.0 rebuilt to GDS and checked against its sums, the ECO applied, `signoff run --record` on `bsm_carrier_eco1` then `bsm_top_eco1` (at `SIGNOFF_JOBS` cores, 6 by default), every own check below, the mask comparison and the ECO picture, and `signoff run --release` on each level after its own run; fails at the end unless every step passed |
+| `make -j 2 signoff-1.0 THREADS=10` | The same for release 1.0 on its own configurations |
+| `make eco1`, `make eco1-picture` | The ECO of release 1.1 (patched sources, synthesis of the patched RTL, the partition's ECO stage, abstract and GDS, the top's GDS streamed again) in `build/eco1/`; the picture of the ECO's cells and wiring |
+| `make masks-eco1`, `make masks-bad` | The masks that differ between release 1.0 and 1.1 at each level (layer-by-layer XOR of the GDS); and the comparison shown naming base layers on a copy with one cell moved |
+| `make range-bad`, `make test-eco1` | Release 1.1's benches shown failing on release 1.0's RTL; the test checks of the 1.1 configurations alone |
 | `make flat-timing`, `make flat-timing-bad` | Flat timing of the top with its four partitions in sta, every mode at the slow and fast corners, with insertion from the corner pin and skew across all partitions; and the script shown failing on a bad two-level case |
 | `make scan-shift-carrier`, `make scan-shift-top`, `make scan-shift-bad` | Shift simulation through every scan chain of a final netlist, and the check shown failing on spoiled netlists |
 | `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
 | `make bist-final`, `make bist-final-bad` | Memory BIST simulated on the final netlists: the top's five SRAMs and the partitions' eight started through the TAP, and the partition's two alone; and the check shown failing on netlists with one SRAM's BIST enable tied low |
-| `make handoff`, `make handoff-bad` | Hand-off views for chip integration in `build/handoff/` (GDS, netlists, partition abstract with insertion, top abstract, SPEF per corner, SDC per mode, pin and tap tables, spare-cell map, manifest); and each view's check shown failing on a spoiled input |
+| `make handoff`, `make handoff-bad` | Hand-off views for chip integration in `build/eco1/handoff/` (release 1.1; `RELEASE=1.0` for `build/handoff/`) (GDS, netlists, partition abstract with insertion, top abstract, SPEF per corner, SDC per mode, pin and tap tables, spare-cell map, manifest); and each view's check shown failing on a spoiled input |
 | `make top-overview` | The overview picture of the routed top, without fill and decap |
 | `make check-floorplan-bad-top`, `make top-diode-estimate` | The floorplan check shown failing on a spoiled placed top (outside CI); the antenna estimate of the nets at the partitions' pins from the top's global route |
 | `make xcheck`, `make xcheck-bad` | Four-state Icarus simulation of both levels' RTL in which no control output may be unknown after reset, and the same check shown failing on a patched copy |
 | `make model` | Murphi models of the alignment and ratio-change protocol (outside CI; needs Debian's `rumur`) |
 | `python3 model/gen_carrier_vectors.py` | Regenerates the carrier bench's vectors in `tests/cases/carrier` |
 
-`.ci/run` runs `make test`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad`) on a clean clone, in 12 to 25 minutes. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
+`.ci/run` runs `make test`, `make range-bad`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad`) on a clean clone, in about 10 minutes. The own checks and the hand-off read release 1.1 unless `RELEASE=1.0` is given. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
 
 ## Layout of the repository
 
@@ -122,4 +158,5 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface reference, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `eco/` | Patches and start sums of each ECO (`eco1/`: release 1.1) |
 | `tests/cases/` | Test inputs written by the project |
