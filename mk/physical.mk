@@ -5,7 +5,9 @@
 PHYSICAL_DIR     := build/physical
 PHYSICAL_BAD     := tests/cases/physical_bad
 SIGNOFF_REPORTS  := build/signoff/bsm_carrier$(RELEASE_SUFFIX)/report.json build/signoff/bsm_top$(RELEASE_SUFFIX)/report.json
-PHYSICAL_IR_GOOD ?= build/signoff/bsm_carrier/report.json
+# The partition's sign-off report of the release checked (release 1.0's or
+# the ECO's) is the good input of the scaled IR check's bad case.
+PHYSICAL_IR_GOOD ?= build/signoff/bsm_carrier$(RELEASE_SUFFIX)/report.json
 
 # A metal-only ECO lists the spare cells it has taken, one instance a line.
 # The level's check leaves them out of the spare rules, and with no list

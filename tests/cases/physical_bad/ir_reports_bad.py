@@ -14,7 +14,8 @@ good_path, out = sys.argv[1], pathlib.Path(sys.argv[2])
 out.mkdir(parents=True, exist_ok=True)
 with open(good_path) as stream:
     good = json.load(stream)
-if good.get("name") != "bsm_carrier" or "ir" not in good.get("checks", {}):
+name = good.get("name") or ""
+if not re.fullmatch(r"bsm_carrier(_\w+)?", name) or "ir" not in good.get("checks", {}):
     sys.exit(f"ir_reports_bad: {good_path} is no sign-off report of bsm_carrier with an ir check")
 
 # The top has no routed sign-off run yet, so the partition's own report
