@@ -285,4 +285,5 @@ Each finding below was fixed in the plan before the ECO was built.
        configurations. The 1.1 top is release 1.0's top database with the ECO
        partition's views, its GDS streamed again from release 1.0's DEF.
      - The top's ``frozen`` check (netlist and every layer kept) and its
-       ``levels`` check on the ECO partition's run, in run eco1
+       ``levels`` check on the ECO partition's run, in run eco1 and in the
+       closing run of release 1.1

@@ -253,3 +253,25 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck (partition as passing black box)
      - 81.2% of 4990 x 1225 um
      - eco1.rst
+   * - closing-1.1 (partition)
+     - 1958b73
+     - bsm_carrier_eco1
+     - clean clone, release 1.0 rebuilt and matched to its sums, ECO 1, whole sign-off and ``--release`` in the same ``make signoff``, SIGNOFF PASS both, every own check passing
+     - \+0.318
+     - 0
+     - \+0.020
+     - 0
+     - 0 on every deck
+     - 54.0% of 1190 x 794 um
+     - closing_eco1.rst
+   * - closing-1.1 (top)
+     - 1958b73
+     - bsm_top_eco1
+     - release 1.0's top with the ECO partition in the same ``make signoff``, whole sign-off and ``--release``, SIGNOFF PASS both
+     - \+0.160
+     - 0
+     - \+0.036
+     - 0
+     - 0 on every deck (partition as passing black box)
+     - 81.2% of 4990 x 1225 um
+     - closing_eco1.rst

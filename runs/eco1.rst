@@ -209,8 +209,10 @@ build (started by hand, side by side, as make would after the partition):
 
 Top setup +0.160 ns, hold +0.036 ns, 243.9 mW, as at release 1.0. ``levels``
 read the partition's passing run on the same GDS, and ``check-ir-scaled``
-passed again on the new top report. The whole ``make signoff`` has not been run
-in one piece from a clean checkout with these commits.
+passed again on the new top report. The whole ``make signoff`` was not run
+in one piece from a clean checkout with these commits; that run, at commit
+1958b73, is the closing run of release 1.1 (``runs/closing_eco1.rst``), and
+it gave the same figures.
 
 .. image:: eco1_partition.png
 

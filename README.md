@@ -96,16 +96,20 @@ make to a copy in `build/eco1/src/`; the ECO stage is `flow/eco1/` on release
 `signoff/bsm_carrier_eco1.toml` and `signoff/bsm_top_eco1.toml` with the same
 locked limits and a `[frozen]` table each.
 
-Release 1.1 is signed off on the build of run eco1: SIGNOFF PASS on
-`bsm_carrier_eco1` (30 checks, release run 31) and on `bsm_top_eco1` (31
-checks, release run 32), with flat timing (setup +0.143 ns, hold +0.020 ns),
-scaled IR (1.128% and 0.880%), scan shift (21 of 21 chains), memory BIST (13 of
-13 SRAMs), the reset check, the physical checks and the hand-off views (46)
-passing on the 1.1 build; the ECO's fix paths keep 3.303 ns of setup and 0.336
-ns of hold slack. The figures come from commits ccfc297 (ECO and partition)
-and 2db216f (top and the rerun checks). These steps ran in the same build
-folder but not as one `make signoff` from a clean checkout (`runs/eco1.rst`).
-`signoff/pending` is empty.
+Release 1.1 is signed off in one piece by the closing run of release 1.1
+(run closing-1.1, `runs/closing_eco1.rst`): `make -j 2 signoff THREADS=10`
+on a clean checkout of commit 1958b73 with an empty build folder, 2 h 6 min,
+without a failure. It rebuilt release 1.0 at both levels and matched its four
+sums, applied the ECO, and gave SIGNOFF PASS on `bsm_carrier_eco1` (30
+checks, release run 31) and on `bsm_top_eco1` (31 checks, release run 32),
+with flat timing (setup +0.143 ns, hold +0.020 ns in every mode at both
+corners), scaled IR (1.128% and 0.880%), scan shift (21 of 21 chains), memory
+BIST (13 of 13 SRAMs), the reset check, the physical checks, the mask
+comparison and the hand-off views (46) passing on the 1.1 build; the ECO's
+fix paths keep 3.303 ns of setup and 0.336 ns of hold slack. Every figure
+equals that of run eco1 (commits ccfc297 and 2db216f, `runs/eco1.rst`), where
+the ECO was developed and first signed off in steps. `signoff/pending` is
+empty.
 
 ## RTL freeze
 
