@@ -330,7 +330,8 @@ the cell area. After a metal-only fix has taken cells, every flop of that
 level must still have an unused cell of each kind (flop, NAND2, NOR2,
 inverter, buffer) within 200 um. The figures of each level are listed below,
 measured by ``make check-physical`` on the build of run eco1 (the closing run
-of release 1.1 measured the same figures), to cells of the five kinds that
+of release 1.1 and ``make signoff-1.0`` on its build measured the same
+figures), to cells of the five kinds that
 are not in use. Cell counts include the tie cells. The closing
 run measured the first rule to any cell of a group, tie cells included
 (166.7 um and 181.9 um).

@@ -275,3 +275,25 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck (partition as passing black box)
      - 81.2% of 4990 x 1225 um
      - closing_eco1.rst
+   * - closing-1.1, release 1.0 (partition)
+     - 0cbb025
+     - bsm_carrier
+     - ``make signoff-1.0`` on the build of closing-1.1 (release 1.0 rebuilt there), whole sign-off and ``--release``, SIGNOFF PASS both, every own check passing
+     - \+0.318
+     - 0
+     - \+0.020
+     - 0
+     - 0 on every deck
+     - 54.0% of 1190 x 794 um
+     - closing_eco1.rst
+   * - closing-1.1, release 1.0 (top)
+     - 0cbb025
+     - bsm_top
+     - the same, top
+     - \+0.160
+     - 0
+     - \+0.036
+     - 0
+     - 0 on every deck (partitions as passing black boxes)
+     - 81.2% of 4990 x 1225 um
+     - closing_eco1.rst

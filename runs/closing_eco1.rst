@@ -117,3 +117,29 @@ share and inputs of the spoiled database, decap, the placed database's
 utilization, the raised VDD drop, and the four lists of used cells), and the
 list of one used gate of each kind in the 14 central groups passed every
 spare rule.
+
+Release 1.0 on the same build
+=============================
+
+``make -j 2 signoff-1.0 THREADS=10`` then ran on the same build at commit
+0cbb025 (which differs from 1958b73 only in the bad case of the scaled IR
+check), from 16:42 to 18:18 (1 h 36 min). Release 1.0's
+databases were those rebuilt above and matched to their sums, so no layout
+stage ran again; the target signed off release 1.0 on its own configurations
+with the sign-off command of this machine (signoff 1.6d):
+
+.. code-block:: text
+
+   bsm_carrier: SIGNOFF PASS bsm_carrier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   bsm_carrier: SIGNOFF PASS bsm_carrier: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   bsm_top: SIGNOFF PASS bsm_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   bsm_top: SIGNOFF PASS bsm_top: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: release 1.0 signed off at both levels, every own check passing, both release runs passing
+
+The release runs' ``record`` passed (16 of 16 and 17 of 17 items), the record
+runs wrote ``runs/signoff.csv`` again with no change, and the own checks gave the figures of the closing run of release 1.0
+(``runs/closing.rst``): flat timing setup +0.144 ns (slow) and hold +0.020 ns
+(fast) in every mode, skew 0.741 ns; scaled IR 1.127% and 0.877%; spare reach
+179.3 um (partition) and 182.6 um (top) to any kind, shares 1.49% and 1.48%,
+decap 90.4% and 94.3%; scan shift 4 of 4 and 21 of 21 chains; memory BIST 2
+of 2 and 13 of 13; the reset check; 46 hand-off views in ``build/handoff``.

@@ -73,11 +73,13 @@ early-constraint rows, which name their own commits. `rtl/`, `tb/`, `model/`,
 the constraints and the flow of release 1.0 are kept as released, so that
 `make` rebuilds its databases exactly: run eco1 rebuilt both levels from an
 empty build folder and matched the SHA-256 sums of both final netlists and
-DEFs (`eco/eco1/release_1.0.sha256`). `make -j 2 signoff-1.0 THREADS=10` signs
-off release 1.0 on that build with its own configurations
-(`signoff/bsm_carrier.toml`, `signoff/bsm_top.toml`), and `RELEASE=1.0` points
-the own checks and `make handoff` at it. `make signoff-1.0` itself has not
-been run; release 1.0's sign-off record is the closing run.
+DEFs (`eco/eco1/release_1.0.sha256`), and so did the closing run of release
+1.1. `make -j 2 signoff-1.0 THREADS=10` signs off release 1.0 on a build of it
+with its own configurations (`signoff/bsm_carrier.toml`, `signoff/bsm_top.toml`),
+and `RELEASE=1.0` points the own checks and `make handoff` at it. It ran on
+the build of the closing run of release 1.1 at commit 0cbb025 (1 h 36 min,
+`runs/closing_eco1.rst`): SIGNOFF PASS at both levels and in both release
+runs, every own check passing, every figure that of the closing run.
 
 ## Release 1.1
 
