@@ -143,3 +143,7 @@ runs wrote ``runs/signoff.csv`` again with no change, and the own checks gave th
 179.3 um (partition) and 182.6 um (top) to any kind, shares 1.49% and 1.48%,
 decap 90.4% and 94.3%; scan shift 4 of 4 and 21 of 21 chains; memory BIST 2
 of 2 and 13 of 13; the reset check; 46 hand-off views in ``build/handoff``.
+
+``make check-physical-bad RELEASE=1.0`` then ran on the same build with
+release 1.0's partition report as the good IR input (commit fed57f2): every
+expected item failed on its bad input, as above.
