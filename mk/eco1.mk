@@ -120,9 +120,15 @@ eco1: eco1-carrier eco1-top
 # ---------------------------------------------------------------------------
 # Release read by the sign-off, the own checks and the hand-off
 # ---------------------------------------------------------------------------
-# RELEASE=1.0 reads release 1.0's build as it was released.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.1)
+# RELEASE=1.1 and RELEASE=1.0 read those releases' builds as they were
+# released.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.2)
+RELEASE_DIR    := $(BUILD)/eco2
+RELEASE_SUFFIX := _eco2
+RELEASE_RTL    := $(ECO1_SRC)/applied
+bsm_carrier_SPARE_USED := $(ECO1_CARRIER)/spare_used.txt
+else ifeq ($(RELEASE),1.1)
 RELEASE_DIR    := $(ECO1_DIR)
 RELEASE_SUFFIX := _eco1
 RELEASE_RTL    := $(ECO1_SRC)/applied
@@ -132,7 +138,7 @@ RELEASE_DIR    := $(BUILD)
 RELEASE_SUFFIX :=
 RELEASE_RTL    :=
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 RELEASE_ABSTRACT := $(RELEASE_DIR)/bsm_carrier/abstract
 RELEASE_VIEWS    := $(patsubst $(ABSTRACT)/%,$(RELEASE_ABSTRACT)/%,$(bsm_top_VIEWS))

@@ -41,8 +41,23 @@ check-physical-top: $(RELEASE_DIR)/bsm_top/final.odb
 # ---------------------------------------------------------------------------
 # IR drop of both levels from their whole sign-off runs
 # ---------------------------------------------------------------------------
-check-ir-scaled: $(SIGNOFF_REPORTS)
-	@python3 scripts/check_ir_scaled.py --partition $(word 1,$^) --top $(word 2,$^)
+# Full load is each level's measured power: release 1.2's runs take the
+# partition over its 256-QAM window, and releases 1.1 and 1.0 have runs of
+# that window of their own (make power-baseline, make power-baseline-1.0).
+ifeq ($(RELEASE),1.1)
+IR_LOADS := --partition-load $(BUILD)/signoff/baseline/bsm_carrier_eco1_window/report.json \
+            --top-load $(BUILD)/signoff/baseline/bsm_top_eco1_window/report.json
+else ifeq ($(RELEASE),1.0)
+IR_LOADS := --partition-load $(BUILD)/signoff/baseline/bsm_carrier_window/report.json \
+            --top-load $(BUILD)/signoff/baseline/bsm_top_window/report.json
+else
+IR_LOADS :=
+endif
+
+IR_LOAD_REPORTS := $(filter %.json,$(IR_LOADS))
+
+check-ir-scaled: $(SIGNOFF_REPORTS) $(IR_LOAD_REPORTS)
+	@python3 scripts/check_ir_scaled.py --partition $(word 1,$^) --top $(word 2,$^) $(IR_LOADS)
 
 # ---------------------------------------------------------------------------
 # Checks on bad inputs

@@ -9,8 +9,9 @@
 # Each step runs even when one before it fails (a run's exit status is
 # kept in a file), and the target fails at the end if any did. The own
 # checks and the hand-off views follow on the same databases, and each
-# level's release run follows its own passing run. RELEASE (1.1 unless set)
-# names the release signed off; `make signoff-1.0` signs off release 1.0.
+# level's release run follows its own passing run. RELEASE (1.2 unless set)
+# names the release signed off; `make signoff-1.1` and `make signoff-1.0`
+# sign off the earlier releases.
 #
 # SIGNOFF_JOBS is the cores of each sign-off run. The top's DRC decks run
 # side by side within it, and their memory grows with their number: a run
@@ -21,9 +22,14 @@ SIGNOFF_JOBS   ?= 6
 SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled scan-shift-carrier scan-shift-top \
                   bist-final xcheck handoff
 
-# Release 1.1 is signed off on the ECO's build, whose top is release 1.0's
-# top read with the ECO partition. Release 1.0 keeps its own target.
-ifeq ($(RELEASE),1.1)
+# Release 1.2 is signed off on ECO 2's build, release 1.1 on ECO 1's, whose
+# top is release 1.0's top read with the ECO partition. Releases 1.1 and
+# 1.0 keep their own targets.
+ifeq ($(RELEASE),1.2)
+SIGNOFF_CARRIER_INPUTS := $(ECO2_CARRIER)/final.gds $(ECO2_CARRIER)/abstract/bsm_carrier.lef $(ECO1_CARRIER)/1_synth.v
+SIGNOFF_TOP_INPUTS     := $(ECO2_TOP)/final.gds $(ECO1_TOP)/1_synth.v
+SIGNOFF_CHECKS         += masks-eco2 eco2-picture
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_CARRIER_INPUTS := $(ECO1_CARRIER)/final.gds $(ECO1_CARRIER)/abstract/bsm_carrier.lef $(ECO1_CARRIER)/1_synth.v
 SIGNOFF_TOP_INPUTS     := $(ECO1_TOP)/final.gds $(ECO1_TOP)/1_synth.v
 SIGNOFF_CHECKS         += masks-eco1 eco1-picture
@@ -67,7 +73,7 @@ $(RELEASE_DIR)/checks.status: $(foreach level,$(LEVELS),$(RELEASE_DIR)/signoff_$
 	done; \
 	echo "$$failed" > $@
 
-.PHONY: signoff signoff-1.0
+.PHONY: signoff signoff-1.1 signoff-1.0
 signoff: $(RELEASE_DIR)/checks.status $(foreach level,$(LEVELS),$(RELEASE_DIR)/release_$(level).status)
 	@failed="$$(cat $(RELEASE_DIR)/checks.status)"; \
 	for level in $(LEVELS); do \
@@ -78,6 +84,9 @@ signoff: $(RELEASE_DIR)/checks.status $(foreach level,$(LEVELS),$(RELEASE_DIR)/r
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: release $(RELEASE) failed:$$failed"; exit 1; fi; \
 	echo "signoff: release $(RELEASE) signed off at both levels, every own check passing, both release runs passing"
+
+signoff-1.1:
+	@$(MAKE) --no-print-directory signoff RELEASE=1.1
 
 signoff-1.0:
 	@$(MAKE) --no-print-directory signoff RELEASE=1.0

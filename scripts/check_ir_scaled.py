@@ -8,9 +8,8 @@ import json
 import re
 import sys
 
-LIMIT_PCT    = 2.0
-LOAD_FACTOR  = 1.25
-FULL_LOAD_MW = 175.0
+LIMIT_PCT   = 2.0
+LOAD_FACTOR = 1.25
 
 
 class Unreadable(Exception):
@@ -81,13 +80,34 @@ def main():
     parser = argparse.ArgumentParser(description="IR drop of both levels at 1.25 times full-load power")
     parser.add_argument("--partition", required=True, help="report.json of the bsm_carrier sign-off run")
     parser.add_argument("--top", required=True, help="report.json of the bsm_top sign-off run")
+    parser.add_argument("--partition-load", help="report.json whose power_mw is the partition's full load "
+                        "(default: the partition's own run, when its power is taken over the 256-QAM window)")
+    parser.add_argument("--top-load", help="report.json whose power_mw is the top's full load "
+                        "(default: the top's own run, when it counts each partition at its windowed figure)")
     arguments = parser.parse_args()
 
     # A drop is taken as linear in power. Each level's drop is scaled from
-    # the power of its own analysis to 1.25 times the whole design's full
-    # load, and never below 1.25 times its own power. This charges the whole
-    # design's current to the partition's grid and so overstates its drop,
-    # because the partition's own share of the full load is not stated.
+    # the power of its own analysis to 1.25 times its measured full load:
+    # the partition's power over the 256-QAM section of its workload, and the
+    # top's own workload, which runs at full load throughout, with each
+    # partition counted at that figure.
+    loads = {}
+    wanted = {"bsm_carrier": arguments.partition_load, "bsm_top": arguments.top_load}
+    for level, path in wanted.items():
+        if not path:
+            continue
+        try:
+            with open(path) as stream:
+                load = json.load(stream).get("figures", {}).get("power_mw")
+        except (OSError, ValueError, AttributeError) as error:
+            result(False, f"full load {level}", f"{path}: {error}")
+            continue
+        if not isinstance(load, (int, float)) or load <= 0:
+            result(False, f"full load {level}", f"{path} has no power_mw")
+            continue
+        loads[level] = load
+        result(True, f"full load {level}", f"{load:.4g} mW from {path}")
+
     levels = {}
     for level, path in (("bsm_carrier", arguments.partition), ("bsm_top", arguments.top)):
         try:
@@ -98,10 +118,14 @@ def main():
         except (AttributeError, TypeError, KeyError) as error:
             result(False, f"report {level}", f"{path} is not laid out as a sign-off report ({error})")
             continue
-        scale = LOAD_FACTOR * max(FULL_LOAD_MW, power) / power
+        if wanted[level] and level not in loads:
+            continue
+        load = loads.get(level, power)
+        scale = LOAD_FACTOR * load / power
         levels[level] = {rail: drop * scale for rail, drop in rails.items()}
         drops = ", ".join(f"{rail} {drop:.4g}%" for rail, drop in sorted(rails.items()))
-        result(True, f"report {level}", f"{path}: ir {status}, {drops} at {power:.4g} mW, scaled by {scale:.3f}")
+        result(True, f"report {level}", f"{path}: ir {status}, {drops} at {power:.4g} mW, "
+                                        f"full load {load:.4g} mW, scaled by {scale:.3f}")
 
     failed = len(levels) != 2
     if not failed:
@@ -113,7 +137,7 @@ def main():
             total = partition[rail] + top[rail]
             failed |= not result(total <= LIMIT_PCT, f"drop {rail}",
                                  f"partition {partition[rail]:.3f}% + top {top[rail]:.3f}% = {total:.3f}% "
-                                 f"at {LOAD_FACTOR:g} x {FULL_LOAD_MW:g} mW (at most {LIMIT_PCT:g}%)")
+                                 f"at {LOAD_FACTOR:g} x full load (at most {LIMIT_PCT:g}%)")
 
     print(f"check_ir_scaled: {'FAILED' if failed else 'all passed'}")
     return 1 if failed else 0
