@@ -287,3 +287,37 @@ Each finding below was fixed in the plan before the ECO was built.
      - The top's ``frozen`` check (netlist and every layer kept) and its
        ``levels`` check on the ECO partition's run, in run eco1 and in the
        closing run of release 1.1
+   * - PWR1
+     - A partition clock leaf downsized passes the partition's own checks but
+       makes its latest registers later in all four copies, and the skew over
+       every sink of the block reaches the requirement.
+     - High
+     - Release 1.2 keeps the partition's clock tree as it is: the ECO holds
+       every cell on a clock net, and clock power is recovered only at the
+       top, where flat timing judges each change.
+     - The partition's ``frozen`` check with ``clock_tree`` in the sign-off of
+       ``bsm_carrier_eco2``; ``make flat-timing`` on the 1.2 build, skew over
+       every sink at both corners
+   * - PWR2
+     - Delay cells matched to leveling stages at the slow corner arrive early
+       at the fast corner, and fast hold fails in every mode.
+     - High
+     - A change to a leveling stage or a clock leaf is kept only where every
+       sink below it stays within 10 ps of release 1.1 at slow and at fast
+       (``flow/eco2/leveling.tcl``, the leaf lever of ``flow/eco2/edit.tcl``),
+       timed on the sign-off's parasitics of each corner. No hold buffer was
+       added.
+     - ``make group-latency`` (every top sink at slow and fast against 1.1,
+       by group) and ``make flat-timing`` in every mode at both corners on the
+       1.2 build
+   * - PWR3
+     - The partition's workload is a third below full load, and the top
+       counts each partition at that figure, so a saving in logic that idles
+       at 256-QAM would meet the goals without lowering full-load power.
+     - Medium
+     - The partition's power is taken over the 256-QAM section of its
+       workload (vector cycles 2090 to 6589), release 1.1 is measured again
+       the same way, and both goals are 5% below that baseline.
+     - ``make power-baseline`` (``signoff run --only power`` with the window on
+       the 1.1 partition and the top), the window in ``bsm_carrier_eco2`` and
+       the top's total with its partitions at that figure

@@ -448,12 +448,17 @@ those pins.
 
 The IR-drop limit is 2% per rail at 1.25 times full-load power, so at the
 workload's power the two levels may drop 1.6% together. It is shared as 0.8%
-for the partition and 0.8% for the top. The full-load workload (four carriers at
-256-QAM, equalizers adapting, 32 LLRs per cycle) is estimated at about 175 mW at
-the typical corner, of which the SRAMs take about 85 mW. This is about 146 mA
-per rail. The supply enters from five taps per rail on TopMetal2 along the
-north edge. TopMetal2 runs horizontally, so the current for the south band
-(about 47 mA per rail) reaches it only on TopMetal1, in the channels, at the die
+for the partition and 0.8% for the top. Full load is four carriers at 256-QAM
+with the equalizers adapting and 32 LLRs per cycle. The planning estimate was
+about 175 mW. The scaled IR check takes full load from the measured figures of
+the release it checks, at the typical corner: the partition over the 256-QAM
+section of its workload (vector cycles 2090 to 6589, 44.475 mW at release
+1.1), and the top's own workload, which runs at full load throughout and
+counts each partition at that figure (253.3 mW at release 1.1, of which the
+SRAMs take 69.0 mW, about 211 mA per rail). The supply enters from five taps
+per rail on TopMetal2 along the north edge. TopMetal2 runs horizontally, so
+the current for the south band (about 47 mA per rail in the planning
+estimate) reaches it only on TopMetal1, in the channels, at the die
 edges and in the partitions' feed-through columns. A TopMetal2 collector of
 about 40 um per rail along the north edge spreads the taps' current. Because
 the kit allows TopMetal2 wider than 30 um only with slits, each collector has

@@ -11,21 +11,22 @@ ECO2_JOBS     ?= 4
 
 # The partition's changed nets are routed in the edit session on every
 # routing layer, so its fill is drawn again on Metal1 to Metal5. The top's
-# are routed whole on Metal2 and Metal3 with every other wire held, which
-# keeps the trunk and H-tree wires, and its fill is drawn again on those two
-# layers and on Metal1.
-ECO2_LAYERS                  := Metal2 Metal3
+# are routed whole on Metal2 to Metal5 with every other wire held, which
+# keeps the trunk and H-tree wires, and its fill is drawn again on those
+# layers and on Metal1. The partitions' pins are on Metal4.
+ECO2_LAYERS                  := Metal2 Metal3 Metal4 Metal5
 ECO2_bsm_carrier_ROUTE       := session
 ECO2_bsm_top_ROUTE           := scratch
 ECO2_bsm_carrier_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
-ECO2_bsm_top_FILL_LAYERS     := Metal1 Metal2 Metal3
-ECO2_bsm_carrier_ROUTED      := 1_edit.odb
+ECO2_bsm_top_FILL_LAYERS     := Metal1 Metal2 Metal3 Metal4 Metal5
+ECO2_bsm_carrier_ROUTED      := 1_edit.odb 2_route.odb
 ECO2_bsm_top_ROUTED          := 2_route.def
 
 # Levers of each level and the margins that the edit keeps (flow SDC, slow
 # setup); the sign-off judges every mode afterwards.
 ECO2_bsm_carrier_LEVERS := downsize unbuffer
-ECO2_bsm_top_LEVERS     := leveling downsize unbuffer
+ECO2_bsm_top_LEVERS     := leaves leveling downsize unbuffer
+ECO2_LEAF_SHIFT_PS      := 10
 ECO2_SETUP_MARGIN       := 0.30
 ECO2_SETUP_FLOOR        := 0.12
 ECO2_HOLD_MARGIN        := 0.03
@@ -108,6 +109,8 @@ ECO2_bsm_carrier_BASE  := $(ECO2_BASE_CARRIER)
 ECO2_bsm_top_BASE      := $(ECO2_BASE_TOP)
 ECO2_bsm_carrier_LIBS  := $(bsm_carrier_MACRO_LIBS)
 ECO2_bsm_top_LIBS      := $(patsubst $(ABSTRACT)/%,$(ECO2_CARRIER)/abstract/%,$(bsm_top_MACRO_LIBS))
+ECO2_bsm_carrier_SCRIPTS :=
+ECO2_bsm_top_SCRIPTS     := flow/eco2/leveling.tcl
 ECO2_bsm_carrier_VIEWS :=
 ECO2_bsm_top_VIEWS     := $(ECO2_CARRIER)/abstract/bsm_carrier.lef
 ECO2_bsm_carrier_LEFS  := $(bsm_carrier_LEFS)
@@ -121,27 +124,28 @@ ECO2_$(1)_ENV := $$($(1)_SETTINGS) THREADS=$(THREADS) BUILD_DIR=$(ECO2_DIR)/$(1)
     SPEF_DIR=$$(ECO2_$(1)_BASE)/parasitics POWER_LOADS=$$(ECO2_$(1)_BASE)/power/ports.sdc \
     ACTIVITY=$$(ECO2_$(1)_BASE)/activity/activity.tcl ECO_LEVERS="$$(ECO2_$(1)_LEVERS)" \
     ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN) ECO_SETUP_FLOOR=$(ECO2_SETUP_FLOOR) ECO_HOLD_MARGIN=$(ECO2_HOLD_MARGIN) \
+    ECO_LEAF_SHIFT_PS=$(ECO2_LEAF_SHIFT_PS) \
     ECO_LAYERS="$(ECO2_LAYERS)" ECO_FILL_LAYERS="$$(ECO2_$(1)_FILL_LAYERS)" ECO_ROUTE=$$(ECO2_$(1)_ROUTE) \
-    LEFS="$$(ECO2_$(1)_LEFS)" ECO_ROUTE_PASSES=64
+    LEFS="$$(ECO2_$(1)_LEFS)" ECO_ROUTE_PASSES=16
 
 $(ECO2_DIR)/$(1)/1_edit.stamp: $(ECO2_DIR)/$(1)_start.ok $$(ECO2_$(1)_START)/final.odb $$(ECO2_$(1)_BASE)/report.json \
-        flow/eco2/edit.tcl flow/eco2/leveling.tcl flow/settings.tcl flow/constraints.tcl $$($(1)_SDC) $$(ECO2_$(1)_VIEWS) \
+        flow/eco2/edit.tcl $$(ECO2_$(1)_SCRIPTS) flow/settings.tcl flow/constraints.tcl $$($(1)_SDC) $$(ECO2_$(1)_VIEWS) \
         $$(ECO2_$(1)_LIBS) FORCE
 	$$(call stamp,$$(ECO2_$(1)_LEVERS) $(ECO2_SETUP_MARGIN) $(ECO2_SETUP_FLOOR) $(ECO2_HOLD_MARGIN) \
-	    $$(ECO2_$(1)_FILL_LAYERS) $$(ECO2_$(1)_ROUTE))
+	    $$(ECO2_$(1)_FILL_LAYERS) $$(ECO2_$(1)_ROUTE) $$(if $$(filter leaves,$$(ECO2_$(1)_LEVERS)),$(ECO2_LEAF_SHIFT_PS)))
 $(ECO2_DIR)/$(1)/1_edit.odb: $(ECO2_DIR)/$(1)/1_edit.stamp
 	@echo "$(1): ECO 2 edit"
 	@$$(ECO2_$(1)_ENV) $(OPENROAD) flow/eco2/edit.tcl > $(ECO2_DIR)/$(1)/1_edit.log 2>&1 || { tail -30 $(ECO2_DIR)/$(1)/1_edit.log; exit 1; }
 	@grep "^edit:" $(ECO2_DIR)/$(1)/1_edit.log
 
-$(ECO2_DIR)/$(1)/2_route.stamp: $(ECO2_DIR)/$(1)/1_edit.odb flow/eco1/route.tcl flow/eco1/wires.tcl $$(ECO2_$(1)_LEFS) FORCE
-	$$(call stamp,$(ECO2_LAYERS))
+$(ECO2_DIR)/$(1)/2_route.stamp: $(ECO2_DIR)/$(1)/1_edit.odb flow/eco2/route.tcl flow/eco1/wires.tcl $$(ECO2_$(1)_LEFS) FORCE
+	$$(call stamp,$(ECO2_LAYERS) 16)
 $(ECO2_DIR)/$(1)/2_route.def: $(ECO2_DIR)/$(1)/2_route.stamp
 	@echo "$(1): ECO 2 routing"
-	@$$(ECO2_$(1)_ENV) $(OPENROAD) flow/eco1/route.tcl > $(ECO2_DIR)/$(1)/2_route.log 2>&1 || { tail -30 $(ECO2_DIR)/$(1)/2_route.log; exit 1; }
+	@$$(ECO2_$(1)_ENV) $(OPENROAD) flow/eco2/route.tcl > $(ECO2_DIR)/$(1)/2_route.log 2>&1 || { tail -30 $(ECO2_DIR)/$(1)/2_route.log; exit 1; }
 	@grep "^route:" $(ECO2_DIR)/$(1)/2_route.log
 
-$(ECO2_DIR)/$(1)/final.stamp: $(ECO2_DIR)/$(1)/$$(ECO2_$(1)_ROUTED) flow/eco2/final.tcl flow/eco1/wires.tcl $$($(1)_BACKEND) FORCE
+$(ECO2_DIR)/$(1)/final.stamp: $$(addprefix $(ECO2_DIR)/$(1)/,$$(ECO2_$(1)_ROUTED)) flow/eco2/final.tcl flow/eco1/wires.tcl $$($(1)_BACKEND) FORCE
 	$$(call stamp,$$(ECO2_$(1)_FILL_LAYERS) $$(ECO2_$(1)_ROUTE))
 $(ECO2_DIR)/$(1)/final.odb: $(ECO2_DIR)/$(1)/final.stamp
 	@echo "$(1): ECO 2 final"
@@ -149,6 +153,7 @@ $(ECO2_DIR)/$(1)/final.odb: $(ECO2_DIR)/$(1)/final.stamp
 	@grep "^final:" $(ECO2_DIR)/$(1)/final.log
 $(ECO2_DIR)/$(1)/final.def $(ECO2_DIR)/$(1)/final.v $(ECO2_DIR)/$(1)/final.spef $(ECO2_DIR)/$(1)/final.sdc: \
     $(ECO2_DIR)/$(1)/final.odb
+$(ECO2_DIR)/$(1)/2_route.odb $(ECO2_DIR)/$(1)/eco_nets.txt $(ECO2_DIR)/$(1)/reports/eco_cells.rpt: $(ECO2_DIR)/$(1)/1_edit.odb
 
 # GDS, streamed as at release 1.0
 $(ECO2_DIR)/$(1)/gds.stamp: $(ECO2_DIR)/$(1)/final.def $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map \
@@ -249,3 +254,28 @@ worst-paths:
 	@for run in $(WORST_PATH_RUNS); do \
 	    python3 scripts/worst_paths.py $(BUILD)/signoff/$$run -o $(BUILD)/worst_paths/$$run.txt || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# Clock latency of every top sink against release 1.1
+# ---------------------------------------------------------------------------
+# Each sink of core_clk at the top (registers, clock gates, SRAMs and the
+# partitions' clock pins) at slow and fast on each release's sign-off
+# parasitics, grouped by the cell that drives its clock net. A group with a
+# sink more than 10 ps from release 1.1 fails.
+LATENCY_DIR := $(ECO2_DIR)/latency
+LATENCY_ENV  = $(bsm_top_SETTINGS) THREADS=$(THREADS)
+
+$(LATENCY_DIR)/bsm_top_1.1.tsv: $(ECO1_TOP)/final.odb $(ECO2_BASE_TOP)/report.json scripts/group_latency.tcl
+	@mkdir -p $(@D)
+	@$(LATENCY_ENV) MACRO_LIBS="$(patsubst $(ABSTRACT)/%,$(ECO1_CARRIER)/abstract/%,$(bsm_top_MACRO_LIBS))" \
+	    LATENCY_DB=$< LATENCY_SPEF_DIR=$(ECO2_BASE_TOP)/parasitics LATENCY_OUT=$@ \
+	    $(OPENROAD) scripts/group_latency.tcl > $(LATENCY_DIR)/bsm_top_1.1.log 2>&1 || { tail -20 $(LATENCY_DIR)/bsm_top_1.1.log; exit 1; }
+$(LATENCY_DIR)/bsm_top_1.2.tsv: $(ECO2_TOP)/final.odb $(BUILD)/signoff/bsm_top_eco2/report.json scripts/group_latency.tcl
+	@mkdir -p $(@D)
+	@$(LATENCY_ENV) MACRO_LIBS="$(ECO2_bsm_top_LIBS)" \
+	    LATENCY_DB=$< LATENCY_SPEF_DIR=$(BUILD)/signoff/bsm_top_eco2/parasitics LATENCY_OUT=$@ \
+	    $(OPENROAD) scripts/group_latency.tcl > $(LATENCY_DIR)/bsm_top_1.2.log 2>&1 || { tail -20 $(LATENCY_DIR)/bsm_top_1.2.log; exit 1; }
+
+.PHONY: group-latency
+group-latency: $(LATENCY_DIR)/bsm_top_1.1.tsv $(LATENCY_DIR)/bsm_top_1.2.tsv scripts/group_latency.py
+	@python3 scripts/group_latency.py $(word 1,$^) $(word 2,$^) --out $(LATENCY_DIR)/bsm_top_groups.txt

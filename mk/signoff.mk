@@ -28,7 +28,7 @@ SIGNOFF_CHECKS := flat-timing check-physical check-ir-scaled scan-shift-carrier 
 ifeq ($(RELEASE),1.2)
 SIGNOFF_CARRIER_INPUTS := $(ECO2_CARRIER)/final.gds $(ECO2_CARRIER)/abstract/bsm_carrier.lef $(ECO1_CARRIER)/1_synth.v
 SIGNOFF_TOP_INPUTS     := $(ECO2_TOP)/final.gds $(ECO1_TOP)/1_synth.v
-SIGNOFF_CHECKS         += masks-eco2 eco2-picture
+SIGNOFF_CHECKS         += masks-eco2 eco2-picture group-latency
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_CARRIER_INPUTS := $(ECO1_CARRIER)/final.gds $(ECO1_CARRIER)/abstract/bsm_carrier.lef $(ECO1_CARRIER)/1_synth.v
 SIGNOFF_TOP_INPUTS     := $(ECO1_TOP)/final.gds $(ECO1_TOP)/1_synth.v

@@ -62,6 +62,13 @@ set figures {}
 # The router's incremental state reads the old wire of a changed net and
 # finds no segment at the new pins (GRT-0703), so the wires of every net on
 # a resized cell go as soon as the cell changes. They are routed again.
+# Signal nets and clock nets below the top's trunk and H-tree, which keep
+# their wires
+proc routable {net} {
+    expr {[$net getSigType] eq "SIGNAL" ||
+          ([$net getSigType] eq "CLOCK" && ![regexp {^clock_(trunk|h1|h2)_} [$net getName]])}
+}
+
 proc drop_resized_wires {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -69,7 +76,7 @@ proc drop_resized_wires {} {
         if {![dict exists $::start_cells $name] || [dict get $::start_cells $name] eq [[$inst getMaster] getName]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && [routable $net] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr count
             }
@@ -137,6 +144,45 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 # ---------------------------------------------------------------------------
+# Clock leaves of the top
+# ---------------------------------------------------------------------------
+# The tree builder put sg13g2_buf_16 on every leaf, and a leaf that drives
+# only registers and clock gates (eight pins at most) can take a smaller
+# buffer. Each one does where every sink below it stays within
+# ECO_LEAF_SHIFT_PS of its release 1.1 latency at slow and at fast and the
+# hold margin holds at those sinks. The trunk, H-tree, taps and partition
+# pins keep their cells. The sinks' start latencies are read before any
+# lever, so that the leveling stages' shift counts against the same bound.
+set leaf_buffers {}
+if {"leaves" in $::env(ECO_LEVERS)} {
+    source flow/eco2/leveling.tcl
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+        if {[regexp {^clock_(trunk|h1|h2|h_|tap|partition|delay)} [$inst getName]] || [string match spare_* [$inst getName]]} continue
+        set output [$inst findITerm X]
+        set net    [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set plain 1
+        foreach iterm [leveling_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} {
+                set plain 0
+            }
+        }
+        if {!$plain} continue
+        set sinks [lmap iterm [leveling_leaves $net] {leveling_name $iterm}]
+        lappend leaf_buffers [list $inst $sinks]
+    }
+    set leaf_start {}
+    foreach entry $leaf_buffers {
+        dict for {name time} [leveling_arrivals [lindex $entry 1] core_clk] {
+            dict set leaf_start $name $time
+        }
+    }
+    puts "edit: [llength $leaf_buffers] clock leaves of sg13g2_buf_16 with [dict size $leaf_start] sinks"
+}
+
+# ---------------------------------------------------------------------------
 # Leveling stages of the top
 # ---------------------------------------------------------------------------
 if {"leveling" in $::env(ECO_LEVERS)} {
@@ -168,6 +214,57 @@ proc fed_from_port {driver} {
         set driver [lindex $drivers 0]
     }
     return 1
+}
+
+if {"leaves" in $::env(ECO_LEVERS)} {
+    set shift_limit $::env(ECO_LEAF_SHIFT_PS)
+    set leaves_done 0
+    set leaf_rows {}
+    foreach entry $leaf_buffers {
+        lassign $entry inst sinks
+        set name [$inst getName]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set kept sg13g2_buf_16
+        foreach master {sg13g2_buf_4 sg13g2_buf_8} {
+            replace_cell $name $master
+            set worst 0.0
+            foreach {sink time} [leveling_arrivals $sinks core_clk] {
+                lassign [dict get $leaf_start $sink] slow fast
+                set worst [expr {max($worst, abs([lindex $time 0] - $slow), abs([lindex $time 1] - $fast))}]
+            }
+            set hold 1e9
+            foreach sink $sinks {
+                foreach data [get_pins -quiet [string map {\\ {}} [file dirname $sink]]/*] {
+                    if {[get_property $data direction] eq "input" && [get_property $data is_clock] ne "1"} {
+                        set slack [get_property $data slack_min]
+                        if {$slack ne "" && $slack ne "INF"} {
+                            set hold [expr {min($hold, $slack)}]
+                        }
+                    }
+                }
+            }
+            if {$worst <= $shift_limit && $hold >= $hold_margin} {
+                set kept $master
+                break
+            }
+            replace_cell $name sg13g2_buf_16
+        }
+        $inst setDoNotTouch $held
+        if {$kept ne "sg13g2_buf_16"} {
+            incr leaves_done
+            lappend leaf_rows [list $name $kept $worst]
+        }
+    }
+    puts "edit: $leaves_done of [llength $leaf_buffers] clock leaves made smaller"
+    set output [open $build_dir/reports/clock_leaves.rpt w]
+    puts $output [format "%-48s %-14s %9s" leaf cell shift_ps]
+    foreach row $leaf_rows {
+        puts $output [format "%-48s %-14s %9.1f" {*}$row]
+    }
+    close $output
+    puts "edit: wires of [drop_resized_wires] nets on resized cells taken out"
+    record "clock leaves"
 }
 
 # ---------------------------------------------------------------------------
@@ -358,7 +455,7 @@ foreach inst [$block getInsts] {
         lappend resized [list $name [dict get $start_cells $name] [[$inst getMaster] getName]]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            if {$net ne "NULL" && [routable $net]} {
                 dict set changed_nets [$net getName] $net
             }
         }
@@ -371,7 +468,7 @@ dict for {name master} $start_cells {
 }
 # Nets that lost their wire with a buffer
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    if {[routable $net] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
         dict set changed_nets [$net getName] $net
     }
 }
@@ -501,7 +598,39 @@ if {$::env(ECO_ROUTE) ne "session"} {
 set reports $build_dir/reports
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/maze.log \
-    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+
+# The router's patches on the wires that ECO 1 spliced in are not its own,
+# and it routes new wires into them: on this block 12 Metal2 shorts stayed
+# through 30 passes. The nets at each marker lose their wires and are
+# routed again, up to three rounds.
+proc marker_nets {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set names {}
+    foreach {-> list} [regexp -all -inline -line {^\s*srcs: (.*)$} [exec cat $file]] {
+        foreach source $list {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                lappend names $name
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+for {set round 0} {$round < 3} {incr round} {
+    set names [marker_nets $reports/route_drc.rpt]
+    if {![llength $names]} break
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "edit: marker round $round, the wires of [llength $names] nets taken out: $names"
+    detailed_route -output_drc $reports/route_drc.rpt -output_maze $build_dir/maze.log \
+        -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1
+}
 
 # Antenna repair, as in the antenna stage: fill and decap within reach of
 # each input over the ratio make room for a diode.

@@ -19,6 +19,25 @@ set input [open $build_dir/eco_nets.txt]
 set eco_nets [lmap line [split [string trim [read $input]] \n] {lindex $line 0}]
 close $input
 
+# Held nets that the scratch session released at its markers and routed
+# again lose their old wires here.
+set released {}
+if {[file exists $build_dir/eco_nets_extra.txt]} {
+    set input [open $build_dir/eco_nets_extra.txt]
+    set released [lmap line [split [string trim [read $input]] \n] {lindex $line 0}]
+    close $input
+}
+foreach name $released {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "released net $name is missing"
+    }
+    if {[$net getWire] ne "NULL" && !$in_session} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend eco_nets $name
+}
+
 # ---------------------------------------------------------------------------
 # Wiring of the changed nets
 # ---------------------------------------------------------------------------

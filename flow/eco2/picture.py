@@ -54,16 +54,15 @@ micron = block.getDbUnitsPerMicron()
 
 
 def kind_of(before, after):
-    if after == "removed":
-        return "removed"
-    if "clock_level" in before or re.match(r"sg13g2_buf_2$", before) and re.match(r"sg13g2_buf_1$", after):
-        return "buffer"
-    return "resized"
+    return "removed" if after == "removed" else "resized"
 
 
 # Cells by kind, each as its box
-boxes = {"resized": [], "removed": [], "buffer": []}
+boxes = {"resized": [], "removed": [], "buffer": [], "stage": []}
 for name, before, after in changes:
+    # fill and decap that a wider cell took are not drawn
+    if re.match(r"sg13g2_(fill|decap)_", before):
+        continue
     if after == "removed":
         inst = start_block.findInst(name)
         if inst is None:
@@ -76,7 +75,10 @@ for name, before, after in changes:
             fail(f"resized cell {name} is not in the database")
         if inst.getMaster().getName() != after:
             fail(f"{name} is {inst.getMaster().getName()}, not {after}")
-    kind = "buffer" if after != "removed" and "clock_level" in name else kind_of(before, after)
+    if "clock_level" in name:
+        kind = "stage" if after == "removed" else "buffer"
+    else:
+        kind = kind_of(before, after)
     box = inst.getBBox()
     boxes[kind].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
@@ -94,6 +96,7 @@ styles = [
     ("resized", "#1f77b4", "#1f77b4", 0, 0),
     ("buffer",  "#2ca02c", "#2ca02c", 0, 0),
     ("removed", "#d62728", "#d62728", 0, 0),
+    ("stage",   "#ff7f0e", "#ff7f0e", 0, 0),
     ("text",    "#202020", "#202020", 0, 0),
 ]
 layers = {name: layout.layer(index + 1, 0) for index, (name, *_) in enumerate(styles)}
@@ -117,7 +120,7 @@ for box in macros:
 # Cells grown so that each shows at picture scale, removed cells last
 scale = max(die.xMax() - die.xMin(), die.yMax() - die.yMin()) / micron
 grow = int(max(1.5, scale / 600.0) * micron)
-for kind in ("resized", "buffer", "removed"):
+for kind in ("resized", "buffer", "removed", "stage"):
     for x1, y1, x2, y2 in boxes[kind]:
         add_box(kind, x1 - grow, y1 - grow, x2 + grow, y2 + grow)
 
@@ -126,8 +129,8 @@ add_text(paths["TITLE"], die.xMin(), die.yMax() + height, int(1.6 * height))
 x = die.xMin()
 y = die.yMin() - 3 * height
 swatch = height
-for kind, label in (("resized", "downsized cell"), ("buffer", "leveling stage made smaller"),
-                    ("removed", "removed repair buffer")):
+for kind, label in (("resized", "downsized cell"), ("buffer", "resized leveling stage"),
+                    ("removed", "removed repair buffer"), ("stage", "removed leveling stage")):
     if not boxes[kind]:
         continue
     add_box(kind, x, y, x + swatch, y + swatch)
@@ -159,4 +162,4 @@ image_height = round(width * frame.height() / frame.width())
 view.resize(width, image_height)
 view.save_image_with_options(paths["OUT_PNG"], width, image_height, 0, 3, 0, frame, False)
 print(f"eco2_picture: {paths['OUT_PNG']} {width}x{image_height}, " +
-      ", ".join(f"{len(boxes[kind])} {kind}" for kind in ("resized", "buffer", "removed")))
+      ", ".join(f"{len(boxes[kind])} {kind}" for kind in ("resized", "buffer", "removed", "stage")))
