@@ -109,6 +109,7 @@ ECO2_bsm_carrier_BASE  := $(ECO2_BASE_CARRIER)
 ECO2_bsm_top_BASE      := $(ECO2_BASE_TOP)
 ECO2_bsm_carrier_LIBS  := $(bsm_carrier_MACRO_LIBS)
 ECO2_bsm_top_LIBS      := $(patsubst $(ABSTRACT)/%,$(ECO2_CARRIER)/abstract/%,$(bsm_top_MACRO_LIBS))
+ECO2_STAGED ?= bsm_carrier
 ECO2_bsm_carrier_SCRIPTS :=
 ECO2_bsm_top_SCRIPTS     := flow/eco2/leveling.tcl
 ECO2_bsm_carrier_VIEWS :=
@@ -155,7 +156,10 @@ $(ECO2_DIR)/$(1)/final.def $(ECO2_DIR)/$(1)/final.v $(ECO2_DIR)/$(1)/final.spef 
     $(ECO2_DIR)/$(1)/final.odb
 $(ECO2_DIR)/$(1)/2_route.odb $(ECO2_DIR)/$(1)/eco_nets.txt $(ECO2_DIR)/$(1)/reports/eco_cells.rpt: $(ECO2_DIR)/$(1)/1_edit.odb
 
+endef
+
 # GDS, streamed as at release 1.0
+define eco2_gds
 $(ECO2_DIR)/$(1)/gds.stamp: $(ECO2_DIR)/$(1)/final.def $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map \
         $$(ECO2_$(1)_LEFS) $$(ECO2_$(1)_GDS) $$($(1)_GDS_SCRIPT) FORCE
 	$$(call stamp,)
@@ -171,7 +175,20 @@ $(ECO2_DIR)/$(1)/final.gds: $(ECO2_DIR)/$(1)/gds.stamp
 	@$$(if $$($(1)_GDS_SCRIPT),klayout -zz -rd gds=$$@ -r $$($(1)_GDS_SCRIPT) >> $(ECO2_DIR)/$(1)/gds.log 2>&1 \
 	    || { tail -30 $(ECO2_DIR)/$(1)/gds.log; rm -f $$@; exit 1; },true)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco2_level,$(level))))
+$(foreach level,$(ECO2_STAGED),$(eval $(call eco2_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call eco2_gds,$(level))))
+
+# The top of release 1.2 is release 1.1's top database (release 1.0's), read
+# with the ECO partition's views, and its GDS is streamed again with the ECO
+# partition. Its own levers, judged in the edit session, did not route
+# (runs/eco2.rst); ECO2_STAGED = bsm_carrier bsm_top runs them.
+ifeq ($(filter bsm_top,$(ECO2_STAGED)),)
+$(ECO2_TOP)/final.odb: $(ECO2_DIR)/bsm_top_start.ok $(ECO1_TOP)/final.odb
+	@mkdir -p $(@D)
+	@for view in final.odb final.def final.v final.spef final.sdc metal_fill.json; do cp $(ECO1_TOP)/$$view $(@D)/$$view; done
+	@echo "bsm_top: release 1.1's database and views copied"
+$(ECO2_TOP)/final.def $(ECO2_TOP)/final.v $(ECO2_TOP)/final.spef $(ECO2_TOP)/final.sdc: $(ECO2_TOP)/final.odb
+endif
 
 # The top's edit reads the new partition's views
 $(ECO2_DIR)/bsm_top/1_edit.stamp: $(ECO2_CARRIER)/abstract/bsm_carrier.lef
@@ -214,7 +231,7 @@ $(MASKS_ECO2): $(ECO2_DIR)/reports/masks_%.txt: $(ECO1_DIR)/%/final.gds $(ECO2_D
 # ---------------------------------------------------------------------------
 # Picture of the resized and removed cells
 # ---------------------------------------------------------------------------
-ECO2_PICTURES := $(ECO2_CARRIER)/reports/eco2.png $(ECO2_TOP)/reports/eco2.png
+ECO2_PICTURES := $(foreach level,$(ECO2_STAGED),$(ECO2_DIR)/$(level)/reports/eco2.png)
 
 $(ECO2_DIR)/%/reports/eco2.png: $(ECO2_DIR)/%/final.odb flow/eco2/picture.py
 	@mkdir -p $(@D)

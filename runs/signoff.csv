@@ -27,6 +27,20 @@ bsm_carrier_eco1,setup_slack_ns,0.317649
 bsm_carrier_eco1,synth_cells,27118
 bsm_carrier_eco1,timed_endpoints,19274
 bsm_carrier_eco1,wire_length_um,1.14285e+06
+bsm_carrier_eco2,bench_cycles,6920
+bsm_carrier_eco2,cell_area_um2,358589
+bsm_carrier_eco2,core_area_um2,944940
+bsm_carrier_eco2,die_area_um2,978470
+bsm_carrier_eco2,excepted_endpoints,6028
+bsm_carrier_eco2,exceptions,16
+bsm_carrier_eco2,hold_slack_ns,0.022596
+bsm_carrier_eco2,max_delays_ns,5
+bsm_carrier_eco2,period_ns,7.518
+bsm_carrier_eco2,power_mw,43.7908
+bsm_carrier_eco2,setup_slack_ns,0.234289
+bsm_carrier_eco2,synth_cells,27118
+bsm_carrier_eco2,timed_endpoints,19274
+bsm_carrier_eco2,wire_length_um,1.14261e+06
 bsm_top,bench_cycles,4313
 bsm_top,bench_llrs_per_cycle,32
 bsm_top,cell_area_um2,569433
