@@ -123,9 +123,10 @@ output_ns = [0.0, 1.0]
 # ---------------------------------------------------------------------------
 # Power recovery on release 1.1
 # ---------------------------------------------------------------------------
-# The design and bench are release 1.1's, whose top is release 1.0's.
+# The design and bench are release 1.1's, whose top is release 1.0's: its
+# final DEF is the start (the database of release 1.1 is a copy of it).
 [frozen]
-start  = "build/eco1/bsm_top/final.odb"
+start  = "build/bsm_top/final.def"
 keep   = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "release 1.2 lowers power by sizing, buffer removal and smaller leveling stages on release 1.1's top"
 
