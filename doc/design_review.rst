@@ -307,9 +307,13 @@ Each finding below was fixed in the plan before the ECO was built.
        (``flow/eco2/leveling.tcl``, the leaf lever of ``flow/eco2/edit.tcl``),
        timed on the sign-off's parasitics of each corner. No hold buffer was
        added.
-     - ``make group-latency`` (every top sink at slow and fast against 1.1,
-       by group) and ``make flat-timing`` in every mode at both corners on the
-       1.2 build
+     - The edit's own check at each change (``reports/edit.rpt``, and the
+       leveling table of the top's edit log: worst group +9.3 ps slow and
+       -9.9 ps fast); ``make group-latency`` (every top sink at slow and fast
+       against 1.1, by group) and ``make flat-timing`` in every mode at both
+       corners on the 1.2 build. The top's changes did not route, so the 1.2
+       top keeps release 1.1's database and the table shows no shift
+       (``runs/eco2.rst``).
    * - PWR3
      - The partition's workload is a third below full load, and the top
        counts each partition at that figure, so a saving in logic that idles

@@ -174,22 +174,29 @@ VSS    4488.785, 1179.840    4528.785, 1219.840
 =====  ====================  ====================
 
 The static IR drop of the block and of the chip grid together must stay within
-2% per rail at 1.25 times full-load power (full load is about 175 mW at the
-typical corner). The block's budget is 0.8% for each level at the workload's
-power. The partition drops 0.115% on its worse rail at the workload (run
-closing, commit 3e420c3). The top's drop, that of both levels together and
-what is left for the chip grid are listed below.
+2% per rail at 1.25 times full-load power. Full load is taken from measured
+figures at the typical corner: 253.3 mW for release 1.1, with each partition
+at its power over the 256-QAM section of its workload (44.475 mW). The
+planning estimate of 175 mW is no longer used. The block's budget is 0.8% for
+each level at the workload's power. The partition drops 0.116% on its worse
+rail at the workload (run closing-1.1, commit 1958b73). The top's drop, that
+of both levels together and what is left for the chip grid are listed below
+for release 1.1.
 
-=============================  ========  ========  ===============================
+=============================  ========  ========  =====================================
 Drop                           VDD       VSS       Run, commit
-=============================  ========  ========  ===============================
-Top, at the workload           0.42%     0.43%     closing, 3e420c3
-Both levels, 1.25 x full load  1.127%    0.877%    closing, 3e420c3
-Left for the chip grid         0.873%    1.123%    2% less both levels
-=============================  ========  ========  ===============================
+=============================  ========  ========  =====================================
+Top, at the workload           0.42%     0.43%     closing-1.1, 1958b73
+Both levels, 1.25 x full load  0.701%    0.643%    closing-1.1 reports, loads of run
+                                                   power-baseline (``make check-ir-scaled
+                                                   RELEASE=1.1``)
+Left for the chip grid         1.299%    1.357%    2% less both levels
+=============================  ========  ========  =====================================
 
-The chip grid may therefore drop at most 0.873% on ``VDD`` and 1.123% on
-``VSS`` between its supply and the taps at 1.25 times full load. The analysis
+With the 175 mW estimate the same reports gave 1.128% and 0.880%, because the
+whole design's current was charged to the partition's grid. The chip grid may
+therefore drop at most 1.299% on ``VDD`` and 1.357% on ``VSS`` between its
+supply and the taps at 1.25 times full load. The analysis
 does not count the section of the collectors that the slits take away (about
 20% where a slit stands), because the database holds no slits.
 
@@ -404,3 +411,35 @@ are new. Its LEF is unchanged. The top's netlist, DEF and SPEF are release
 again on the partition's new Liberty views. The spare-cell maps mark the used
 cells. ``make handoff RELEASE=1.0`` writes release 1.0's views into
 ``build/handoff/``.
+
+10 Release 1.2
+==============
+
+Release 1.2 is not signed off. Its power goals (5% below release 1.1 at full
+load at both levels) are missed, and release 1.1 stays the release to
+integrate. What follows is what release 1.2 would change for the chip team.
+
+Release 1.2 changes no function, port, pin, pin order, outline, register
+name, clock gate, scan order or SRAM place. The partition's clock tree is
+release 1.1's, cell for cell. The partition's 2,499 logic cells of drive 2 and
+above took smaller sizes and 45 repair buffers were removed; the top is
+release 1.1's database with the new partition.
+
+=====================  ===========================  ===========================
+Figure                 Release 1.1                  Release 1.2
+=====================  ===========================  ===========================
+Partition power,       44.475 mW                    43.791 mW
+256-QAM window
+Top power, full load   253.329 mW                   250.592 mW (-1.08%)
+Partition setup, hold  +0.318 ns, +0.020 ns         +0.234 ns, +0.023 ns
+Flat setup, hold       +0.143 ns, +0.020 ns         +0.142 ns, +0.023 ns
+Insertion, skew        3.315 ns, 0.741 ns (slow)    3.315 ns, 0.741 ns (slow)
+=====================  ===========================  ===========================
+
+The partition's Liberty views are new: the same arcs, the partition's mean
+clock insertion 1.4249 ns at slow and 0.6560 ns at fast (1.4224 and 0.6547 ns
+at release 1.1). Its LEF is unchanged. At the partition every layer from
+Activ to Metal5 changes (Activ, GatPoly, Cont, pSD, Metal1 to Metal5 and the
+vias between them), and TopVia1 and TopMetal1 are release 1.1's; the top's
+masks change only through the partition cell it holds. ``make handoff``
+writes release 1.2's views into ``build/eco2/handoff/``.

@@ -297,3 +297,47 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck (partitions as passing black boxes)
      - 81.2% of 4990 x 1225 um
      - closing_eco1.rst
+   * - power-baseline (partition)
+     - c81364b
+     - bsm_carrier_eco1_window
+     - release 1.1's partition, ``signoff run --only power,parasitics`` over the 256-QAM window of its workload: 44.475 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power_baseline.rst
+   * - power-baseline (top)
+     - c81364b
+     - bsm_top_eco1_window
+     - release 1.1's top, ``--only power,parasitics``, each partition at 44.475 mW: 253.329 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - power_baseline.rst
+   * - eco2 (partition)
+     - 50ab667
+     - bsm_carrier_eco2
+     - ECO 2 on release 1.1's partition (2,499 cells downsized, 45 repair buffers removed), routed in its session, whole sign-off with ``--record``: SIGNOFF OPEN on the power goal alone (43.791 mW, goal 42.251)
+     - \+0.234
+     - 0
+     - \+0.023
+     - 0
+     - 0 on every deck
+     - 52.9% of 1190 x 794 um
+     - eco2.rst
+   * - eco2 (top)
+     - fbcd4e9
+     - bsm_top_eco2
+     - release 1.1's top with the ECO 2 partition (the top's own levers did not route), whole sign-off with ``--record``: SIGNOFF OPEN on the power goal (250.59 mW, goal 240.662) and on ``levels``, which reads the partition's open run
+     - \+0.160
+     - 0
+     - \+0.036
+     - 0
+     - 0 on every deck (partitions as black boxes)
+     - 81.2% of 4990 x 1225 um
+     - eco2.rst

@@ -210,7 +210,7 @@ At the partition, 32.1 mW of the 44.475 mW is kept by the release's rules:
 the clock network (10.789 mW, kept whole because its latest registers set the
 flat skew), the registers (11.020 mW, of which 6.07 mW is their clock pins'
 internal power), the two SRAMs (9.837 mW) and the spare cells (0.479 mW).
-The rest is logic, 88% of it in cells of drive 1 that cannot be made
+The rest is logic, 83% of it in cells of drive 1 that cannot be made
 smaller. The 5% goal (2.224 mW) is 18% of everything the ECO may change.
 The levers were ranked from the breakdown and from trial edits on scratch
 copies of the databases, before the ECO stage was run, with the estimates

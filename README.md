@@ -20,8 +20,10 @@ both levels (setup +0.144 ns, hold +0.020 ns in every mode at both corners;
 skew over every clock sink 0.741 ns against 0.8 ns), scaled IR, utilization,
 spare reach and share, decap share, scan shift through all 21 chains, memory
 BIST on all 13 SRAMs, the four-state reset check and the hand-off views.
-`signoff/pending` is empty, and both levels' `signoff run --release` passes on
-the same build (Release 1.0 below).
+Both levels' `signoff run --release` passes on the same build (Release 1.0
+below). Release 1.1 is signed off the same way on its own closing run, and
+is the release to use. Release 1.2, the power-recovery ECO, is not signed
+off: its power goals stand open in `signoff/pending` (Release 1.2 below).
 
 ## Targets and results
 
@@ -45,7 +47,8 @@ records are in `runs/`.
 | Clock insertion from the corner pin, skew | 5.1 ns, 0.8 ns | slow: 3.315 ns, skew over every sink 0.741 ns, SRAMs the earliest sinks at 2.574 ns, registers alone 0.473 ns, partition pins 1.612 to 1.740 ns; fast: 1.470 ns, skew 0.333 ns (`make flat-timing`) | closing, 3e420c3 |
 | Every top port meets a buffer of the top's own | sign-off `electrical` | every port has its buffer (`electrical` passes all 37 items), and 88 of 88 ports into the partitions have it within 28.4 um of their pin (floorplan check of the north rows) | closing 3e420c3; floorplan check on run top-north ff2c6c3 |
 | Static IR drop per rail at the workload | 0.8% a level | partition 0.115%; top VDD 0.42%, VSS 0.43% (244 mW) | closing, 3e420c3 |
-| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 1.127%, VSS 0.877% (`make check-ir-scaled`) | closing, 3e420c3 |
+| Static IR drop per rail at 1.25 x full load, both levels | 2% | VDD 0.702%, VSS 0.643% (`make check-ir-scaled RELEASE=1.0`, full load measured: partition 44.408 mW over its 256-QAM window, top 253.426 mW); with the earlier 175 mW estimate the closing run read 1.127% and 0.877% | closing 3e420c3 reports, full load from power-baseline-1.0 at c81364b |
+| Power at full load (typical corner) | no limit at release 1.0; release 1.2 goal 5% below release 1.1 | release 1.1: partition 44.475 mW over its 256-QAM window, top 253.329 mW; release 1.2: partition 43.791 mW, top 250.592 mW (-1.08%) (goals missed, Release 1.2 below) | power-baseline c81364b; eco2 50ab667 and fbcd4e9 |
 | Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 181.9 um, 1.48% (`make check-physical`) | closing, 3e420c3 |
 | Decap in half of the free row area | 50% | partition 90.4%, top 94.3% | closing, 3e420c3 |
 | Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | closing, 3e420c3 |
@@ -110,8 +113,50 @@ BIST (13 of 13 SRAMs), the reset check, the physical checks, the mask
 comparison and the hand-off views (46) passing on the 1.1 build; the ECO's
 fix paths keep 3.303 ns of setup and 0.336 ns of hold slack. Every figure
 equals that of run eco1 (commits ccfc297 and 2db216f, `runs/eco1.rst`), where
-the ECO was developed and first signed off in steps. `signoff/pending` is
-empty.
+the ECO was developed and first signed off in steps. `signoff/pending` held
+no row for release 1.1.
+
+## Release 1.2
+
+Release 1.2 was to lower the block's full-load power by at least 5% at both
+levels, at the same function, ports, pins, outline and speed, as an
+all-layer ECO on release 1.1's final databases (specification, section 11;
+record `runs/eco2.rst`, baseline `runs/power_baseline.rst`). **Release 1.2
+is not signed off: both power goals are missed, and release 1.1 stays the
+release to use.** The goals stand as open rows in `signoff/pending` with the
+best figures and what limits them.
+
+| Level | Baseline (release 1.1) | Goal | Release 1.2 | Run, commit |
+|---|---|---|---|---|
+| Partition, 256-QAM window | 44.475 mW | 42.251 mW | 43.791 mW (-1.54%) | baseline: power-baseline, c81364b; 1.2: eco2 (`signoff run --record`), 50ab667 |
+| Top, partitions at their windowed figure | 253.329 mW | 240.662 mW | 250.592 mW (-1.08%) | baseline: power-baseline, c81364b; 1.2: eco2, fbcd4e9 |
+
+Full load is four carriers at 256-QAM. The partition's workload spends its
+first 2,090 cycles idle and at lower modulations, so its power is taken over
+the 256-QAM section (`[power] from_ns`, `to_ns`) and release 1.1 was measured
+again the same way. The partition's ECO downsized 2,499 cells and removed 45
+repair buffers, with the clock tree, registers, SRAMs and spare cells kept,
+and was routed clean in one session. The top's own levers (419 of 675 clock
+leaves and the leveling stages made smaller within 10 ps of release 1.1 at
+both corners, and sizing) estimated 2.5 mW more on the database, but their
+2,169 changed nets did not route with the trunk and H-tree held; the top of
+release 1.2 is therefore release 1.1's top read with the new partition.
+OpenROAD's `repair_timing -recover_power` saved 0.2% and was dropped. About
+72% of the partition's power and 69% of the top's are in what the release
+keeps.
+
+The stage is `flow/eco2/` (`make eco2`), with the configurations
+`signoff/bsm_carrier_eco2.toml` and `signoff/bsm_top_eco2.toml` (release 1.0's
+limits under their names, a `[frozen]` table from release 1.1's databases,
+the power window and goals). `make signoff` now runs release 1.2 and fails
+on the open goals; `make signoff-1.1` and `make signoff-1.0` sign off the
+earlier releases.
+
+| Release | State | Record |
+|---|---|---|
+| 1.0 | Signed off (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025) | `runs/closing.rst` |
+| 1.1 | Signed off, the release to use (run closing-1.1, commit 1958b73) | `runs/closing_eco1.rst` |
+| 1.2 | Not signed off: power goals missed at both levels | `runs/eco2.rst` |
 
 ## RTL freeze
 
@@ -128,14 +173,16 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make test` | **Test command.** The sign-off command's lock, design, bench, mutant and coverage checks on both levels, for release 1.0 and for release 1.1 (the `_eco1` configurations on the patched copy) |
+| `make test` | **Test command.** The sign-off command's lock, design, bench, mutant and coverage checks on both levels, for release 1.0 and for release 1.1 (the `_eco1` configurations on the patched copy), and the lock check of release 1.2's configurations |
 | `make ci-flow CARRIER_ABSTRACT=7_detail_place` | Partition through detailed placement with its floorplan and scan check, the check shown failing on a spoiled floorplan, and `signoff run --early` on both levels (the top on its netlist, with views of the placed partition) |
 | `make carrier-place`, `make top-place` | Synthesis, floorplan, scan, grid and placement of a level (`-synth`, `-floorplan`, `-scan`, `-grid`, `-global`, `-stitch`, `-place`, `-timing`, `-check` for one stage) |
 | `make carrier-route`, `make carrier-gds`, `make carrier-picture` | Spare cells, clock tree, routing, antenna repair, fill and GDS of the partition, and its picture |
 | `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
 | `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale, routes the changed and open nets again, joins the router's gaps and `top-gds` draws the collectors' slits into the GDS |
-| `make -j 2 signoff THREADS=10` | Release 1.1: release 1.0 rebuilt to GDS and checked against its sums, the ECO applied, `signoff run --record` on `bsm_carrier_eco1` then `bsm_top_eco1` (at `SIGNOFF_JOBS` cores, 6 by default), every own check below, the mask comparison and the ECO picture, and `signoff run --release` on each level after its own run; fails at the end unless every step passed |
-| `make -j 2 signoff-1.0 THREADS=10` | The same for release 1.0 on its own configurations |
+| `make -j 2 signoff THREADS=10` | Release 1.2: release 1.0 rebuilt to GDS and checked against its sums, ECO 1 and its sums, the power baseline, ECO 2, `signoff run --record` on `bsm_carrier_eco2` then `bsm_top_eco2` (at `SIGNOFF_JOBS` cores, 6 by default), every own check below with the mask comparison, the ECO picture and the latency table, and `signoff run --release` on each level after a passing run; fails at the end unless every step passed (it fails today on the open power goals) |
+| `make -j 2 signoff-1.1 THREADS=10`, `make -j 2 signoff-1.0 THREADS=10` | The same for release 1.1 and release 1.0 on their own configurations |
+| `make power-baseline`, `make power-baseline-1.0`, `make power-breakdown` | Release 1.1's power with the partition over its 256-QAM window and the top counting it so, with the sign-off's parasitics (the ECO's inputs); release 1.0 the same way; the breakdown by unit, cell, drive and clock network (`scripts/power_breakdown.py`) |
+| `make eco2`, `make eco2-picture`, `make masks-eco2`, `make group-latency`, `make worst-paths` | ECO 2 in `build/eco2/`; the picture of its changed cells; the masks that differ from release 1.1; every top clock sink's latency at slow and fast against release 1.1, by group; each level's worst setup and hold paths of releases 1.1 and 1.2 |
 | `make eco1`, `make eco1-picture` | The ECO of release 1.1 (patched sources, synthesis of the patched RTL, the partition's ECO stage, abstract and GDS, the top's GDS streamed again) in `build/eco1/`; the picture of the ECO's cells and wiring |
 | `make masks-eco1`, `make masks-bad` | The masks that differ between release 1.0 and 1.1 at each level (layer-by-layer XOR of the GDS); and the comparison shown naming base layers on a copy with one cell moved |
 | `make range-bad`, `make test-eco1` | Release 1.1's benches shown failing on release 1.0's RTL; the test checks of the 1.1 configurations alone |
@@ -143,14 +190,14 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make scan-shift-carrier`, `make scan-shift-top`, `make scan-shift-bad` | Shift simulation through every scan chain of a final netlist, and the check shown failing on spoiled netlists |
 | `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
 | `make bist-final`, `make bist-final-bad` | Memory BIST simulated on the final netlists: the top's five SRAMs and the partitions' eight started through the TAP, and the partition's two alone; and the check shown failing on netlists with one SRAM's BIST enable tied low |
-| `make handoff`, `make handoff-bad` | Hand-off views for chip integration in `build/eco1/handoff/` (release 1.1; `RELEASE=1.0` for `build/handoff/`) (GDS, netlists, partition abstract with insertion, top abstract, SPEF per corner, SDC per mode, pin and tap tables, spare-cell map, manifest); and each view's check shown failing on a spoiled input |
+| `make handoff`, `make handoff-bad` | Hand-off views for chip integration in `build/eco2/handoff/` (release 1.2; `RELEASE=1.1` for `build/eco1/handoff/`, `RELEASE=1.0` for `build/handoff/`) (GDS, netlists, partition abstract with insertion, top abstract, SPEF per corner, SDC per mode, pin and tap tables, spare-cell map, manifest); and each view's check shown failing on a spoiled input |
 | `make top-overview` | The overview picture of the routed top, without fill and decap |
 | `make check-floorplan-bad-top`, `make top-diode-estimate` | The floorplan check shown failing on a spoiled placed top (outside CI); the antenna estimate of the nets at the partitions' pins from the top's global route |
 | `make xcheck`, `make xcheck-bad` | Four-state Icarus simulation of both levels' RTL in which no control output may be unknown after reset, and the same check shown failing on a patched copy |
 | `make model` | Murphi models of the alignment and ratio-change protocol (outside CI; needs Debian's `rumur`) |
 | `python3 model/gen_carrier_vectors.py` | Regenerates the carrier bench's vectors in `tests/cases/carrier` |
 
-`.ci/run` runs `make test`, `make range-bad`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad`) on a clean clone, in about 10 minutes. The own checks and the hand-off read release 1.1 unless `RELEASE=1.0` is given. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
+`.ci/run` runs `make test`, `make range-bad`, `make xcheck xcheck-bad` and `make ci-flow` (which includes `make flat-timing-bad`) on a clean clone, in about 10 minutes. The own checks and the hand-off read release 1.2 unless `RELEASE=1.1` or `RELEASE=1.0` is given. The scan-shift and physical checks and their bad cases need a routed partition, which CI does not build, so they run in `make signoff` only.
 
 ## Layout of the repository
 
@@ -164,5 +211,5 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `doc/` | Specification, interface reference, integration notes, design review |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `eco/` | Patches and start sums of each ECO (`eco1/`: release 1.1) |
+| `eco/` | Patches and start sums of each ECO (`eco1/`: release 1.1, `eco2/`: release 1.2) |
 | `tests/cases/` | Test inputs written by the project |
