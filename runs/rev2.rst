@@ -262,6 +262,27 @@ edge at the pin:
 
 Release 1.1's mean was 1.4224, 0.9255 and 0.6547 ns.
 
+How much of the partition-alone figure is the driver's was measured in a
+scratch run (probe-driver, 2026-12-23, on run rev2's build): the same
+routed report (``flow/rev2/tree_report.tcl``, the sign-off run's parasitics
+and activity) with the flow constraints followed by one line that puts
+another driver on the clock port,
+``set_driving_cell -lib_cell CELL -pin X [get_ports core_clk]``:
+
+.. code-block:: text
+
+   driver on core_clk                slow: range, mean, latest, skew       fast: latest, skew
+   sg13g2_buf_4 (flow constraints)   1.806-2.111, 2.019, 2.111, 0.304 ns   0.850, 0.113 ns
+   sg13g2_buf_16 (the top's cell)    1.702-2.007, 1.915, 2.007, 0.305 ns   0.814, 0.113 ns
+
+The weak driver accounts for 104 ps of the slow figure. With the cell that
+the top drives each partition pin with, the partition alone reads 2.007 ns,
+7 ps over its budget; in the block the latest register is 1.985 ns after
+its pin. The specification measures insertion and skew with the project's
+flat-timing script (section 7), which gives the 1.985 ns figure; the
+partition's own margin to its budget is 15 ps at most and depends on the
+drive at its pin.
+
 Power by group
 --------------
 
@@ -635,8 +656,10 @@ Open
   its pin (budget 2.0 ns), but the partition timed alone, with the driver
   that its flow constraints put on the clock port, reads 2.057 ns (its final
   report) and 2.111 ns (``make rev2-trees`` on the sign-off's parasitics),
-  57 to 111 ps over. The partition's Liberty views give 1.919 ns from an
-  ideal edge at the pin. A shallower partition tree needs a new build of
+  57 to 111 ps over. With an ``sg13g2_buf_16`` on its clock port, the cell
+  that the top drives each partition pin with, it reads 2.007 ns, 7 ps over
+  (probe-driver, above). The partition's Liberty views give 1.919 ns from
+  an ideal edge at the pin. A shallower partition tree needs a new build of
   both levels.
 * The top's two flops beyond 200 um of an unused buf or nand2 spare (above),
   as at releases 1.0 and 1.1.
