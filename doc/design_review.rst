@@ -412,7 +412,7 @@ release was built; the covers name the runs of the release record
        release run, so that no release run overlaps the top's DRC.
      - The sign-off runs of ``bsm_carrier_rev2`` and ``bsm_top_rev2``
        (``frozen`` passes against release 1.0's databases, built in the
-       same folder by ``make signoff`` from empty); the whole ``make
-       signoff`` in one piece on the release commit is listed as not run in
-       ``runs/rev2.rst``: the run from empty was stopped at the top's record
-       run for an ECO fix and finished step by step
+       same folder by ``make signoff`` from empty); the whole ``make -j 3
+       signoff THREADS=10`` in one piece on a clean clone of the release
+       commit 9090dfb with an empty build folder, which passed in 2 h 36 min
+       (run rev2-onepiece, ``runs/rev2.rst``)

@@ -363,3 +363,14 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck (partitions as black boxes)
      - 80.4% of 4990 x 1225 um
      - rev2.rst
+   * - rev2-onepiece
+     - 9090dfb
+     - bsm_carrier_rev2, bsm_top_rev2
+     - The whole ``make -j 3 signoff THREADS=10`` in one piece on a clean clone of the release commit with an empty build folder: release 1.0 rebuilt with its sums, release 2.0 built, both levels' ``--record`` and ``--release`` SIGNOFF PASS, every own check passing, in 2 h 36 min; netlists and DEFs byte for byte run rev2's
+     - \+0.294 (top), +0.388 (partition)
+     - 0
+     - \+0.041 (top), +0.052 (partition)
+     - 0
+     - 0 on every deck
+     - as rev2
+     - rev2.rst

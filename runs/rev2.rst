@@ -638,20 +638,57 @@ signoff`` ran step by step on the same folder: ``bsm_top_rev2 --record``
 ``check-ir-scaled``, ``scan-shift-carrier``, ``scan-shift-top``,
 ``bist-final``, ``xcheck``, ``handoff``, ``rev2-pictures``, ``rev2-trees``,
 ``masks-rev2`` and ``group-latency-rev2`` with ``RELEASE=2.0``, each
-passing. **The whole ``make signoff`` has not run in one piece on the
-release commit**; from this run it needs about 1 h 51 min to the top's
-record run, which took 39 minutes, and the top's release run and the own
-checks after it.
+passing. The whole ``make signoff`` then ran in one piece on the release
+commit (run rev2-onepiece, below).
 
 Release 1.0's sums held on this build at both levels (REV3), and so did
 release 1.1's (``eco2: bsm_carrier is release 1.1``, ``eco2: bsm_top is
 release 1.1``, ahead of the baseline runs).
 
+The one-piece build (run rev2-onepiece)
+---------------------------------------
+
+A clean clone of 9090dfb, the release commit, with an empty build folder
+ran ``make -j 3 signoff THREADS=10`` in one piece under ``/usr/bin/time -v``
+on this machine (15 cores, 47 GB), from 09:16:28 to 11:52:46 on
+2026-12-23: **2 h 36 min 18 s, exit status 0**, ending with ``signoff:
+release 2.0 signed off at both levels, every own check passing, both
+release runs passing``. The lines that make printed are in
+``runs/rev2_onepiece.txt``; the times below are those of the files each
+step wrote.
+
+.. code-block:: text
+
+   elapsed   step
+   0:00      release 1.0's synthesis of both levels, ECO 1's synthesis of the 1.1 RTL
+   0:24      release 2.0 partition GDS; release 1.0 partition to GDS beside it,
+             "eco1: bsm_carrier is release 1.0" (sums)
+   0:41      bsm_carrier_rev2 --record: SIGNOFF PASS, 30 checks
+   0:53      bsm_carrier_rev2 --release: SIGNOFF PASS, 31 checks; release 1.0
+             top to GDS beside these, "eco1: bsm_top is release 1.0" (sums)
+   1:40      release 2.0 top GDS (from release 1.0's placed top)
+   2:12      bsm_top_rev2 --record: SIGNOFF PASS, 31 checks (33 minutes)
+   2:36      bsm_top_rev2 --release: SIGNOFF PASS, 32 checks (24 minutes), and
+             beside it every own check passing: flat timing, physical checks,
+             scaled IR, scan shift, BIST, xcheck, hand-off (49 files), tree
+             pictures, release 1.1 rebuilt ("eco2: bsm_carrier is release 1.1",
+             "eco2: bsm_top is release 1.1") with its baseline runs, tree
+             reports, masks, latency by group
+
+Every figure of this record repeated: power 36.866 mW and 212.049 mW, flat
+setup +0.294 ns and hold +0.041 ns in every mode at both corners, insertion
+3.540 and 1.502 ns, skew over every sink 0.657 and 0.259 ns, the latest
+register 1.985 ns after its pin, IR 0.617% and 0.494%, clock power 4.067 and
+10.229 mW routed, spares, decap and utilization as above; the 29 sign-off
+figures of the two levels in ``runs/signoff.csv`` were compared with the new
+runs' reports and agree to the digits kept. Both levels'
+``final.v`` and ``final.def`` are byte for byte those of run rev2; the GDS
+files have the same length and differ only in the stream's date records
+(the library's and each structure's), checked record by record.
+
 Open
 ====
 
-* The clean one-piece ``make signoff`` of the release commit (REV4's
-  cover) has not been run.
 * Partition insertion: in the block the latest register is 1.985 ns after
   its pin (budget 2.0 ns), but the partition timed alone, with the driver
   that its flow constraints put on the clock port, reads 2.057 ns (its final

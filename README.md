@@ -177,8 +177,12 @@ signoff THREADS=10`, which rebuilt release 1.0 at both levels and matched its
 sums, built release 2.0, and passed the partition's record and release runs;
 the top's ECO stage was then fixed (7ac0837: the SRAM inputs' slew, see
 `runs/rev2.rst`), the top rebuilt from that stage, and the remaining steps of
-`make signoff` run one by one on the same build. The whole `make signoff` has
-not yet run in one piece on the release commit.
+`make signoff` run one by one on the same build. The whole `make -j 3 signoff
+THREADS=10` then ran in one piece on a clean clone of the release commit,
+9090dfb, with an empty build folder (run rev2-onepiece): it passed in 2 h 36
+min on this machine's 15 cores, every figure below repeated, and both levels'
+netlists and DEFs came out byte for byte those of run rev2 (excerpt
+`runs/rev2_onepiece.txt`).
 
 | Target (specification, section 12) | Limit | Release 1.1 | Release 2.0 | Run, commit |
 |---|---|---|---|---|
@@ -189,7 +193,7 @@ not yet run in one piece on the release commit.
 | Hold, every mode, both corners | at least +0.020 ns | partition +0.020, top +0.036, flat +0.020 ns | partition +0.052, top +0.041, flat +0.041 ns | the same |
 | Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.540 ns slow, 1.502 ns fast | `make flat-timing RELEASE=2.0`, 7ac0837 |
 | Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.657 ns, 0.259 ns | the same and `make group-latency-rev2` |
-| Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.985 ns after the pin, skew 0.305 ns slow, 0.113 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.057 ns by its final report and 2.111 ns on the sign-off's parasitics (`make rev2-trees`), **57 to 111 ps over**, skew 0.293 and 0.304 ns | rev2, 7ac0837 |
+| Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.985 ns after the pin, skew 0.305 ns slow, 0.113 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.057 ns by its final report and 2.111 ns on the sign-off's parasitics (`make rev2-trees`), **57 to 111 ps over**, skew 0.293 and 0.304 ns; with the top's `sg13g2_buf_16` on that port 2.007 ns, 7 ps over | rev2, 7ac0837; probe-driver (`runs/rev2.rst`) |
 | Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837 |
 | IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load) | VDD 0.617%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, 7ac0837 |
 | Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 95.0% | `make check-physical` with `RELEASE=1.1` and `RELEASE=2.0` on the rev2 build, 7ac0837 |
