@@ -686,6 +686,25 @@ runs' reports and agree to the digits kept. Both levels'
 files have the same length and differ only in the stream's date records
 (the library's and each structure's), checked record by record.
 
+Release 1.1 on the same build
+-----------------------------
+
+``make -j 2 signoff-1.1 THREADS=10`` then ran on the same folder, in the
+same clone, from 12:18:08 to 13:35:55 (1 h 17 min 46 s, exit status 0),
+ending with ``signoff: release 1.1 signed off at both levels, every own
+check passing, both release runs passing``: ``bsm_carrier_eco1`` --record
+SIGNOFF PASS with 30 checks and --release with 31, ``bsm_top_eco1`` --record
+with 31 and --release with 32; flat timing setup +0.143 ns and hold +0.020 ns
+in every mode at both corners, insertion 3.315 and 1.470 ns, skew over every
+sink 0.741 and 0.333 ns, scan shift, BIST, xcheck, the physical checks, ECO
+1's masks (Metal1 to Metal3 only) and its 46 hand-off files; the 29
+sign-off figures of ``bsm_carrier_eco1`` and ``bsm_top_eco1`` in
+``runs/signoff.csv`` agree with the new reports. Its scaled IR read 0.701% (VDD) and 0.643% (VSS): the check
+now takes full load from the baseline runs (44.48 and 253.3 mW) where run
+closing-1.1 took the 175 mW estimate (1.128% and 0.880%). ``make
+signoff-1.0`` was not run on this build; release 1.0's sums held on it at
+both levels.
+
 Open
 ====
 

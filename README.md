@@ -182,7 +182,8 @@ THREADS=10` then ran in one piece on a clean clone of the release commit,
 9090dfb, with an empty build folder (run rev2-onepiece): it passed in 2 h 36
 min on this machine's 15 cores, every figure below repeated, and both levels'
 netlists and DEFs came out byte for byte those of run rev2 (excerpt
-`runs/rev2_onepiece.txt`).
+`runs/rev2_onepiece.txt`). `make -j 2 signoff-1.1 THREADS=10` then signed
+off release 1.1 on the same build in 1 h 18 min, every figure release 1.1's.
 
 | Target (specification, section 12) | Limit | Release 1.1 | Release 2.0 | Run, commit |
 |---|---|---|---|---|
@@ -195,7 +196,7 @@ netlists and DEFs came out byte for byte those of run rev2 (excerpt
 | Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.657 ns, 0.259 ns | the same and `make group-latency-rev2` |
 | Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.985 ns after the pin, skew 0.305 ns slow, 0.113 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.057 ns by its final report and 2.111 ns on the sign-off's parasitics (`make rev2-trees`), **57 to 111 ps over**, skew 0.293 and 0.304 ns; with the top's `sg13g2_buf_16` on that port 2.007 ns, 7 ps over | rev2, 7ac0837; probe-driver (`runs/rev2.rst`) |
 | Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837 |
-| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load) | VDD 0.617%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, 7ac0837 |
+| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.617%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, 7ac0837 |
 | Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 95.0% | `make check-physical` with `RELEASE=1.1` and `RELEASE=2.0` on the rev2 build, 7ac0837 |
 | Spares: every flop within 200 um of an unused spare of each kind; share | 200 um; about 1.5% | partition 196.7 um (nand2), 1.38%; top 182.6 um to any kind, 205.0 um to a buf, **2 flops beyond 200 um of an unused buf**, 1.48% | partition 190.1 um (nand2), 1.59%; top 186.6 um to any kind, 204.6 um to a buf, **2 flops beyond 200 um of an unused buf** (the top's spares are release 1.0's, placed with its top), 1.62% | the same |
 | Partition utilization | about 54% | 54.0% | 51.4% (same outline, smaller clock cells and downsizing) | the same |
