@@ -366,7 +366,7 @@ area over the core. A dash means that the run did not measure the figure.
    * - rev2-onepiece
      - 9090dfb
      - bsm_carrier_rev2, bsm_top_rev2
-     - The whole ``make -j 3 signoff THREADS=10`` in one piece on a clean clone of the release commit with an empty build folder: release 1.0 rebuilt with its sums, release 2.0 built, both levels' ``--record`` and ``--release`` SIGNOFF PASS, every own check passing, in 2 h 36 min; netlists and DEFs byte for byte run rev2's
+     - The whole ``make -j 3 signoff THREADS=10`` in one piece on a clean clone of the release commit with an empty build folder: release 1.0 rebuilt with its sums, release 2.0 built, both levels' ``--record`` and ``--release`` SIGNOFF PASS, every own check passing, in 2 h 36 min; netlists and DEFs byte for byte run rev2's; then ``make -j 2 signoff-1.1`` on the same build, SIGNOFF PASS at both levels in 1 h 18 min
      - \+0.294 (top), +0.388 (partition)
      - 0
      - \+0.041 (top), +0.052 (partition)
