@@ -71,12 +71,15 @@ FORCE:
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := $$(sort $$(wildcard constraints/$(1)/*.sdc))
+# The layout stages read flow.sdc and what it sources; the mode files are
+# read only by the timing reports and sign-off.
+$(1)_FLOW_SDC := $$(addprefix constraints/$(1)/,environment.sdc flow.sdc interface.sdc)
 $(1)_SETTINGS := LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) \
     MACRO_LIBS="$$($(1)_MACRO_LIBS)" MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
     TOP_LAYER=$$($(1)_TOP_LAYER) FLOW_SDC=constraints/$(1)/flow.sdc \
     SCAN_CHAINS="$$($(1)_SCAN)" PLACE_DENSITY=$$($(1)_DENSITY)
 $(1)_ENV := $$($(1)_SETTINGS) THREADS=$(THREADS)
-$(1)_OPENROAD := flow/setup.tcl flow/settings.tcl flow/constraints.tcl $$($(1)_SDC)
+$(1)_OPENROAD := flow/setup.tcl flow/settings.tcl flow/constraints.tcl $$($(1)_FLOW_SDC)
 
 # Synthesis
 $$($(1)_DIR)/1_synth.stamp: $$($(1)_RTL) flow/synthesis.tcl FORCE
@@ -100,7 +103,7 @@ $$($(1)_DIR)/6_scan_stitch.stamp: $$($(1)_DIR)/5_global_place.odb flow/scan_stit
 	$$(call stamp,$$($(1)_SETTINGS))
 $$($(1)_DIR)/7_detail_place.stamp: $$($(1)_DIR)/6_scan_stitch.odb flow/detail_place.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
-$$($(1)_DIR)/timing.stamp: $$($(1)_DIR)/7_detail_place.odb flow/timing_report.tcl $$($(1)_OPENROAD) $$($(1)_VIEWS) FORCE
+$$($(1)_DIR)/timing.stamp: $$($(1)_DIR)/7_detail_place.odb flow/timing_report.tcl $$($(1)_OPENROAD) $$($(1)_SDC) $$($(1)_VIEWS) FORCE
 	$$(call stamp,$$($(1)_SETTINGS) $(MODES))
 
 $$($(1)_DIR)/2_floorplan.odb:     SCRIPT := flow/$(1)/floorplan.tcl

@@ -130,7 +130,7 @@ ECO2_$(1)_ENV := $$($(1)_SETTINGS) THREADS=$(THREADS) BUILD_DIR=$(ECO2_DIR)/$(1)
     LEFS="$$(ECO2_$(1)_LEFS)" ECO_ROUTE_PASSES=16
 
 $(ECO2_DIR)/$(1)/1_edit.stamp: $(ECO2_DIR)/$(1)_start.ok $$(ECO2_$(1)_START)/final.odb $$(ECO2_$(1)_BASE)/report.json \
-        flow/eco2/edit.tcl $$(ECO2_$(1)_SCRIPTS) flow/settings.tcl flow/constraints.tcl $$($(1)_SDC) $$(ECO2_$(1)_VIEWS) \
+        flow/eco2/edit.tcl $$(ECO2_$(1)_SCRIPTS) flow/settings.tcl flow/constraints.tcl $$($(1)_FLOW_SDC) $$(ECO2_$(1)_VIEWS) \
         $$(ECO2_$(1)_LIBS) FORCE
 	$$(call stamp,$$(ECO2_$(1)_LEVERS) $(ECO2_SETUP_MARGIN) $(ECO2_SETUP_FLOOR) $(ECO2_HOLD_MARGIN) \
 	    $$(ECO2_$(1)_FILL_LAYERS) $$(ECO2_$(1)_ROUTE) $$(if $$(filter leaves,$$(ECO2_$(1)_LEVERS)),$(ECO2_LEAF_SHIFT_PS)))

@@ -29,6 +29,12 @@ to_ns   = 49551.2
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
+# The capture mode's file is a variable, so that a run with -D can time
+# another capture: tests/cases/scan_enable/ holds one that times a change of
+# scan_en and test_mode at speed, 1.0 ns after the edge (runs/scan_enable.rst).
+[vars]
+capture_sdc = "constraints/bsm_carrier/capture.sdc"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/bsm_carrier/func.sdc"]
@@ -43,7 +49,7 @@ sdc  = ["constraints/bsm_carrier/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/bsm_carrier/capture.sdc"]
+sdc  = ["$capture_sdc"]
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -42,6 +42,12 @@ sources.VSS = [["TopMetal2", 500.976, 1199.84], ["TopMetal2", 1502.928, 1199.84]
 # ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
+# The capture mode's file is a variable, so that a run with -D can time
+# another capture: tests/cases/scan_enable/ holds one that times a change of
+# scan_en and test_mode at speed, 1.0 ns after the edge (runs/scan_enable.rst).
+[vars]
+capture_sdc = "constraints/bsm_top/capture.sdc"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/bsm_top/func.sdc"]
@@ -56,7 +62,7 @@ sdc  = ["constraints/bsm_top/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/bsm_top/capture.sdc"]
+sdc  = ["$capture_sdc"]
 
 # ---------------------------------------------------------------------------
 # Crossings

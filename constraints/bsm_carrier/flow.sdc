@@ -15,7 +15,8 @@ set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 # ---------------------------------------------------------------------------
 # test_mode and scan_en are left free, so that one run times the functional
 # paths at speed and the shift paths (flop to scan input) for hold as well.
-# The sign-off modes hold them by case analysis.
+# The sign-off modes hold test_mode by case analysis, and scan_en in every
+# mode but shift.
 
 source constraints/bsm_carrier/environment.sdc
 source constraints/bsm_carrier/interface.sdc

@@ -34,7 +34,9 @@ set_input_delay  {*}$outside -min 0.0 $control_inputs
 set_output_delay {*}$outside -max 4.5 $control_outputs
 set_output_delay {*}$outside -min 0.0 $control_outputs
 
-# Scan
+# Scan. The flow repairs the setup of scan_en and test_mode to this budget
+# too; every sign-off mode that sources this file holds both by case
+# analysis, and shift.sdc times the change of scan_en.
 set scan_inputs  [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max 4.5 $scan_inputs

@@ -13,10 +13,14 @@ set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Shift: the reset synchronizer is bypassed, the scan muxes select the chain
-# and every clock gate is open.
+# Shift: the reset synchronizer is bypassed. test_mode changes only while
+# rst_n is low, when both inputs of the bypass mux hold the reset asserted,
+# so it is held here as in every mode. scan_en is left free: it changes only
+# in a cycle of this 40 ns clock, within the 10 ns outside that every port
+# has below. Its fall before the launch edge of an at-speed capture and its
+# rise after the capture edge are timed here, into every scan flop and clock
+# gate, across both arcs of each scan mux.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/bsm_carrier/environment.sdc
 

@@ -18,7 +18,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks tck]
 # Mode
 # ---------------------------------------------------------------------------
 # Capture: the reset synchronizers are bypassed and the scan muxes select
-# the functional data.
+# the functional data. scan_en falls in the 40 ns shift cycle before the
+# launch edge and rises in the one after the capture edge, where shift.sdc
+# times it, so it is low through every at-speed cycle.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -19,15 +19,16 @@ set_clock_uncertainty -hold  0.05 [get_clocks tck]
 # ---------------------------------------------------------------------------
 # test_mode and scan_en are left free, so that one run times the functional
 # paths at speed and the shift paths (flop to scan input) for hold as well.
-# The sign-off modes hold them by case analysis.
+# The sign-off modes hold test_mode by case analysis, and scan_en in every
+# mode but shift.
 
 source constraints/bsm_top/environment.sdc
 source constraints/bsm_top/interface.sdc
 
-# scan_en and test_mode change only between shift and capture, with the
-# tester's dead cycles, and no sign-off mode times a change of either. Their
-# setup at speed across the die is left out here, so that repair does not
-# chase it, while their hold is still repaired.
+# scan_en changes only in a 40 ns shift cycle, where the shift mode times
+# it, and test_mode only while rst_n is low. Neither has a setup to meet at
+# 7.518 ns, so theirs is left out here and repair does not chase it across
+# the die; their hold is still repaired.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # ---------------------------------------------------------------------------

@@ -32,17 +32,22 @@ set_output_delay {*}$jtag_outside -max 20.0 [get_ports tdo]
 set_output_delay {*}$jtag_outside -min 0.0  [get_ports tdo]
 
 # Scan and test
-# The tester holds these pins steady through capture. 1 ns covers its own
-# skew, and the rest of the cycle is left to the wires across the die to the
-# partitions' scan pins. The TAP's chain (scan_in[20], scan_out[20]) runs on
-# tck.
+# Every sign-off mode that sources this file holds scan_en and test_mode by
+# case analysis; they change only as shift.sdc says. The zero input delays
+# give them a clock for the flow, which repairs their hold alone (flow.sdc).
+set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
+
+# The tester holds the scan inputs steady through capture. 1 ns covers its
+# own skew, and the rest of the cycle is left to the wires across the die to
+# the partitions' scan pins. The TAP's chain (scan_in[20], scan_out[20]) runs
+# on tck.
 set core_chain_in  {}
 set core_chain_out {}
 for {set bit 0} {$bit < 20} {incr bit} {
     lappend core_chain_in  "scan_in\[$bit\]"
     lappend core_chain_out "scan_out\[$bit\]"
 }
-set test_inputs  [get_ports [concat scan_en test_mode $core_chain_in]]
+set test_inputs  [get_ports $core_chain_in]
 set test_outputs [get_ports $core_chain_out]
 set_input_delay  {*}$core_outside -max 1.0 $test_inputs
 set_input_delay  {*}$core_outside -min 0.0 $test_inputs

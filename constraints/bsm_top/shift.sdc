@@ -17,10 +17,14 @@ set_clock_uncertainty -hold  0.05 [get_clocks tck]
 # ---------------------------------------------------------------------------
 # Mode
 # ---------------------------------------------------------------------------
-# Shift: the reset synchronizers are bypassed, the scan muxes select the
-# chains and every clock gate is open.
+# Shift: the reset synchronizers are bypassed. test_mode changes only while
+# rst_n is low, when both inputs of each bypass mux hold its reset asserted,
+# so it is held here as in every mode. scan_en is left free: the tester
+# changes it only in a cycle of this 40 ns clock, within the 10 ns outside
+# that every port has below. Its fall before the launch edge of an at-speed
+# capture and its rise after the capture edge are timed here, into every
+# scan flop and clock gate, across both arcs of each scan mux.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/bsm_top/environment.sdc
 
