@@ -205,7 +205,8 @@ entries and returns one credit for each entry that it pops or discards.
 paths, so a credit sent before a flush always arrives before it. A partition
 that sees ``llr_flush`` empties its FIFO, drops its reads in flight, sets its
 counter to 8 (ignoring a credit in the same cycle) and writes again from the
-next frame marker. The top discards every beat from that carrier in the cycle
+first frame marker that reaches its FIFO's write stage (specification, section
+3.8). The top discards every beat from that carrier in the cycle
 in which it decides the flush, in the cycle in which its flush register is high
 and in the 8 cycles after, which covers the beats already in flight. Discarded
 beats return no credit. The partition holds back its first beat after a flush
@@ -260,8 +261,10 @@ SWITCH writes that it causes reach every partition within 8 cycles.
 A packet is rejected when a word expected as a header has the wrong sync
 pattern or CRC-8, the word count is 0 or more than 4, the target or any address
 that the packet covers is unknown, or the closing CRC does not match. Words
-that are discarded while the decoder looks for a header are not counted. A truncated packet shows as a
-closing CRC mismatch. A rejected packet increments the 8-bit saturating counter
+that are discarded while the decoder looks for a header are not counted. While
+the decoder looks for a header, a word with the sync pattern and a good CRC-8
+is taken as a header, so bad fields reject its packet. A truncated packet shows
+as a closing CRC mismatch. A rejected packet increments the 8-bit saturating counter
 ``packet_rejects`` once, and the decoder then discards words until a word that
 is a valid header arrives. After reset the decoder also starts by looking for a
 valid header, so a packet cut by a core reset is discarded whole.
@@ -297,8 +300,9 @@ Addr   Name         Fields                                                    Re
 =====  ===========  ========================================================  ===========
 0      CTRL         [0] enable, [1] adapt (LMS on), [2] track (phase loop      0, 1, 1
                     on), [3] clear sticky status (write only). A write
-                    with bit 3 set leaves bits 0 to 2 unchanged.
-1      MOD          [1:0] modulation, applied from the next symbol            3
+                    with bit 3 set leaves bits 0 to 2 unchanged. Clear
+                    bit 0 only while the top's datapath is disabled.
+1      MOD          [1:0] modulation, applied as section 12 gives             3
 2      LOOP         [2:0] LMS step shift, [6:4] proportional shift,           2, 1, 0
                     [10:8] integral shift
 3      SWITCH       [1:0] new modulation, [12:8] target stamp. Written only   none
@@ -327,7 +331,7 @@ Bits       Field
 [36]       BIST busy
 [37]       BIST done
 [50:38]    BIST fail: bits 0 to 4 top SRAMs, bit 5 + 2c + m SRAM m of carrier c
-[58:51]    Aligned frame count
+[58:51]    Aligned frame count, held while not aligned
 [63:59]    Zero
 =========  ===========================================================
 
@@ -363,9 +367,10 @@ a marker slice arrives is discarded and ``framing_errors`` is incremented. A
 codeword is written into the codeword buffer as soon as its first row is free.
 If the writer reaches a row that has not been read yet, the codeword is
 discarded, the rest of its slices are skipped and ``cw_overflow`` is
-incremented. The decoder therefore loses whole codewords when it holds
-``ldpc_ready`` low for longer than the buffer's 256 rows last, and the pops of
-the carriers are never held.
+incremented. A partial codeword discarded by a disable or an alignment loss is
+not counted. At full load and ``N`` = 4,096 the buffer absorbs about 128
+cycles of ``ldpc_ready`` low in all. A longer stall, or several that add up to
+more, loses whole codewords. The pops of the carriers are never held.
 
 9.3 Ratio changes
 -----------------
@@ -380,14 +385,15 @@ plus ``F``, modulo 32. Any other ``F`` is refused and sets the sticky flag
 refused while an earlier accepted change has not reached its frame, that is
 until the aligned frame count equals the earlier ``F``, because a partition
 keeps one pending switch and a second SWITCH write would replace the first. An
-alignment loss ends the pending state but does not cancel a switch already
-written to a partition, which still takes effect at its target stamp.
+alignment loss or a disable of the datapath ends the pending state but does not
+cancel a switch already written to a partition, which still takes effect at its
+target stamp.
 
 A partition keeps a SWITCH write pending when the target stamp is 1 to 15 frames
 ahead of its input stamp, modulo 32, and switches at the first symbol of that
 frame. A target outside this window is a frame that has already begun. It is
 not applied and sets the sticky flag ``sts_late``. A later SWITCH write replaces
-a pending one. Each entry carries its own modulation tag, so the packer changes
+a pending one. A late SWITCH write also cancels a pending one. Each entry carries its own modulation tag, so the packer changes
 its lane counts exactly at the first slice of frame ``F`` and no LLR is lost or
 repeated. The first codeword at the new ratio carries ``ldpc_frame`` = ``F``.
 
@@ -447,8 +453,16 @@ following table.
 +------------------------------------------+--------------------------------------------------+
 | Case                                     | Outcome                                          |
 +==========================================+==================================================+
-| Carrier CTRL, MOD or LOOP written while  | Takes effect on the next symbol that enters the  |
-| the carrier runs                         | carrier. Symbols already inside keep their tag.  |
+| Carrier CTRL, MOD or LOOP written while  | With ``cfg_wr`` high at the partition's pins in  |
+| the carrier runs                         | cycle w, MOD applies from the symbol at the      |
+|                                          | sample pins in cycle w + 1 and the CTRL enable   |
+|                                          | from the one in cycle w + 2; symbols already     |
+|                                          | inside keep their tag. The loop stages read      |
+|                                          | LOOP and the CTRL adapt and track bits when they |
+|                                          | update, so the phase-loop update of the symbol   |
+|                                          | at the pins in cycle w - 5 and the LMS update of |
+|                                          | the one in cycle w - 7 already use the new       |
+|                                          | shifts, track and adapt.                         |
 +------------------------------------------+--------------------------------------------------+
 | CW_ROWS written while the datapath is    | Refused, ``write_reject`` set                    |
 | enabled, or out of range                 |                                                  |
@@ -460,6 +474,8 @@ following table.
 +------------------------------------------+--------------------------------------------------+
 | BIST start while the datapath is enabled | Start ignored                                    |
 | or not drained                           |                                                  |
++------------------------------------------+--------------------------------------------------+
+| BIST start while BIST runs               | Start ignored                                    |
 +------------------------------------------+--------------------------------------------------+
 | CTRL enable written while BIST runs      | Refused, ``write_reject`` set                    |
 +------------------------------------------+--------------------------------------------------+
@@ -483,9 +499,13 @@ following table.
 | Flush and credit in the same cycle at a  | Credits go to 8; the credit is ignored           |
 | partition                                |                                                  |
 +------------------------------------------+--------------------------------------------------+
+| CLEAR and a flag or counter event at     | Either outcome; the order is free                |
+| once                                     |                                                  |
++------------------------------------------+--------------------------------------------------+
 
 While a region is in reset its ports accept no transfer. ``cfg_ready`` and
 ``ldpc_valid`` are low and sample valids are ignored. The core reset of each
 region ends at the second rising edge of ``core_clk`` after ``rst_n`` rises,
-when its reset synchronizer releases. A configuration word or a sample
-presented in the first cycle after that is accepted.
+when its reset synchronizer releases. ``cfg_ready`` rises one cycle after the
+reset ends, so a configuration word is taken from the second cycle on. A
+carrier takes samples once its CTRL enable is set.

@@ -45,25 +45,11 @@ and is asynchronous to ``core_clk``. No divided or generated clock is used.
 
 ``rst_n`` is the core reset. It is asserted asynchronously and released through
 a two-flop reset synchronizer in each clock region, one in the top and one in
-each partition. ``trst_n`` resets the TAP alone. The effect of a reset of one
-domain alone is given in the following table.
-
-==============  =============================================================
-Reset           Effect
-==============  =============================================================
-``rst_n``       The datapath is flushed, every configuration register returns
-                to its reset value and a running BIST is aborted. The TAP
-                keeps its state. A TAP request that is high when the core
-                leaves reset is acknowledged without being acted on.
-``trst_n``      The TAP returns to Test-Logic-Reset and drops its requests.
-                The core keeps running and sees no new request.
-==============  =============================================================
-
-While a region is in reset its ports accept no transfer: ``cfg_ready`` and
-``ldpc_valid`` are low and sample valids are ignored. The reset of a region
-ends at the second rising edge of ``core_clk`` after ``rst_n`` rises. In
-``test_mode`` each synchronizer's output is replaced by the ``rst_n`` pin, so
-that shift data never resets a region.
+each partition. ``trst_n`` resets the TAP alone. In ``test_mode`` a mux
+replaces each synchronizer's output by the ``rst_n`` pin, so that shift data
+never resets a region. How the resets are driven is given in the integration
+datasheet, section 3, and what each does at the ports in the interface and
+register reference, section 12.
 
 2.3 Modes
 ---------
@@ -118,8 +104,8 @@ the symbol entered the taps. The limits are 6 and 9 cycles.
 3.2 Frame stamp and modulation tag
 ----------------------------------
 
-A 5-bit stamp counter starts at 0 after reset and advances on every valid
-symbol with its marker set, and that symbol carries the new value. The
+A 5-bit stamp counter starts at 0 after reset and advances on every marker
+that the carrier takes, and that symbol carries the new value. The
 modulation tag (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM) is taken from the MOD
 register or, at a ratio change, from a pending SWITCH write. For a SWITCH write
 the partition computes delta = (target - stamp) mod 32. With delta from 1 to 15
@@ -235,8 +221,10 @@ address k / 2. Each SRAM is written in even cycles and read in odd cycles, so
 that one write and one read of up to two symbols every two cycles never
 collide. Every read data bit goes straight into a register at the macro's pins.
 
-Writing starts at the first marker after reset, a flush, an overflow or the
-rising edge of ``cfg_run``, so the FIFO always begins with a frame marker. When
+Writing starts at the first marker that reaches the FIFO's write stage (cycle
+5) after reset, a flush, an overflow or the rise of ``cfg_run``, so the FIFO
+always begins with a frame marker. It can be a marker that was at the sample
+pins up to 5 cycles before ``llr_flush`` or 6 before ``cfg_run`` rose. When
 the FIFO is full the symbol is dropped, the sticky flag ``sts_overflow`` is set
 and writing stops until the next marker. While ``cfg_run`` is low the FIFO is
 held empty.
@@ -763,10 +751,10 @@ counterexample that appears without it.
 
 The wait counter counts cycles from the cycle in which its marker became head. The pairing slice sets each base
 stamp to its carrier's stamp and the aligned count to 0, and starts the first codeword. At an alignment loss the
-failing slice is dropped with the buffers and returns no credit. Writing resumes at a marker that entered the
-partition's port register after the flush, and the samples already in the DSP stages are not written. A gate at the
-FIFO write port was also checked and passes, because every flush in the plan follows a timeout or an alignment loss
-and so comes well before the flushed carrier's next marker. The acceptance check reads the aligned count when the
+failing slice is dropped with the buffers and returns no credit. The design gates writing at the FIFO's write
+stage (section 3.8), as the ``gate_at_write`` variant does; the default model gates at the partition's port register
+instead. Both pass, because every flush in the plan follows a timeout or an alignment loss and so comes well before
+the flushed carrier's next marker. The acceptance check reads the aligned count when the
 ratio logic answers, and a partition's late check uses the stamp of the last marker at its input stage.
 
 With a wait limit equal to the skew, two carriers whose FIFO phases differ never align, because a marker that
