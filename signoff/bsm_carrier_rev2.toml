@@ -31,7 +31,7 @@ to_ns   = 49551.2
 # ---------------------------------------------------------------------------
 # The capture mode's file is a variable, so that a run with -D can time
 # another capture: tests/cases/scan_enable/ holds one that times a change of
-# scan_en and test_mode at speed, 1.0 ns after the edge (runs/scan_enable.rst).
+# scan_en and test_mode at speed, 4.5 ns after the edge (runs/scan_enable.rst).
 [vars]
 capture_sdc = "constraints/bsm_carrier/capture.sdc"
 
