@@ -98,8 +98,8 @@ reason = "reserved bits of the 16-bit register bus, which no carrier register us
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["capture"]
-reason = "in test_mode the rst_n pin replaces the synchronizer's output; the tester holds rst_n high through capture"
+modes  = ["shift", "capture"]
+reason = "in test_mode the rst_n pin replaces the synchronizer's output; the tester holds rst_n high through shift and capture"
 
 [[crossing]]
 scheme = "reset"
