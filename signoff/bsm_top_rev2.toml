@@ -91,12 +91,6 @@ reason = "each partition releases rst_n through its own two-flop reset synchroni
 
 [[crossing]]
 scheme = "other"
-from   = ["scan_en"]
-modes  = ["shift"]
-reason = "in shift the tester changes scan_en at most 10 ns after a core_clk edge and at least 40 ns before the next edge of either clock; into the TAP's scan flops, which shift on tck, its change is bounded to those 40 ns (shift.sdc)"
-
-[[crossing]]
-scheme = "other"
 from   = ["trst_n"]
 modes  = ["func", "bist"]
 reason = "the TAP's asynchronous reset, which clears the TAP's registers only; the TAP stays in Test-Logic-Reset after release while tms is high"
