@@ -138,13 +138,18 @@ REV2_TOP_STAGES := 9_clock_tree:8_spare_cells.odb:flow/rev2/top_clock_tree.tcl \
                    11_detail_route:10_global_route.odb:flow/bsm_top/detail_route.tcl \
                    12_antenna:11_detail_route.odb:flow/bsm_top/antenna.tcl \
                    12_eco:12_antenna.odb:flow/rev2/top_eco.tcl \
-                   final:12_eco.odb:flow/bsm_top/final.tcl
+                   12_scan_enable:12_eco.odb:flow/rev2/top_scan_enable.tcl \
+                   final:12_scan_enable.odb:flow/rev2/top_final.tcl
 
 REV2_bsm_top_EXTRA := flow/corners.tcl flow/corner_report.tcl flow/bsm_top/corner_rc.tcl flow/bsm_top/extract.tcl \
                       flow/bsm_top/join_gaps.tcl $(REV2_VIEWS) \
                       $(REV2_ABSTRACT)/bsm_carrier_slow_1p08V_125C.insertion $(REV2_ABSTRACT)/bsm_carrier_slow_1p08V_125C.latest
 
 $(foreach stage,$(REV2_TOP_STAGES),$(eval $(call rev2_stage,bsm_top,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+# The scan-enable stage times scan_en by the shift mode's constraints, and
+# the final stage sources release 1.0's script.
+$(REV2_TOP)/12_scan_enable.stamp: constraints/bsm_top/shift.sdc
+$(REV2_TOP)/final.stamp: flow/bsm_top/final.tcl
 $(REV2_TOP)/final.def $(REV2_TOP)/final.v $(REV2_TOP)/final.spef $(REV2_TOP)/final.sdc: $(REV2_TOP)/final.odb
 
 .PHONY: rev2-top rev2-top-cts rev2-top-grt rev2 rev2-trees

@@ -2,7 +2,12 @@
 # final.tcl : bsm_top metal fill, final views and extracted timing
 # ---------------------------------------------------------------------------
 source flow/corners.tcl
-read_db $build_dir/12_eco.odb
+# Release 2.0's final stage (flow/rev2/top_final.tcl) names the database of
+# its scan-enable stage; the other releases start from the ECO stage's.
+if {![info exists final_from]} {
+    set final_from 12_eco.odb
+}
+read_db $build_dir/$final_from
 source flow/settings.tcl
 
 set block   [ord::get_db_block]
