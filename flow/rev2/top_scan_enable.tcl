@@ -152,6 +152,24 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Cells that stood before the stage are locked while the new ones (names
+# matching movable) are legalized, so that only the new ones move and no
+# other net is routed again (with the placer free to move them, 420 cells moved on the first
+# build of this stage and six of their nets broke an antenna ratio).
+proc legalize_new {movable} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {![string match $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Fill and decap make room, and go back where nothing now covers them.
 set spacers {}
 foreach inst [$block getInsts] {
@@ -186,34 +204,28 @@ if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
 }
 
-# A load is {x y iterms}. An antenna diode beside a partition's pin stays
-# on the pin's net: it joins the load of the nearest partition pin.
+# A load is {x y iterms}. An antenna diode stays on the net of the input
+# that it guards: it joins the load of the nearest other pin, a partition's
+# scan_en pin or a cell's input.
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set partition_pins {}
 set diodes {}
-set loads {}
+set guarded {}
 foreach iterm $sinks {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-        lappend partition_pins $iterm
-    } elseif {[string match sg13g2_antennanp* [$master getName]]} {
+    if {[string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]]} {
         lappend diodes $iterm
     } else {
-        lappend loads [list {*}[pin_centre $iterm] [list $iterm]]
+        dict set guarded [$iterm getId] [list $iterm]
     }
-}
-set pin_loads {}
-foreach iterm $partition_pins {
-    dict set pin_loads [$iterm getId] [list $iterm]
 }
 foreach diode $diodes {
     lassign [pin_centre $diode] x y
     set best ""
     set distance 1e18
-    foreach iterm $partition_pins {
+    foreach iterm $sinks {
+        if {[lsearch -exact $diodes $iterm] >= 0} continue
         lassign [pin_centre $iterm] px py
         set d [expr {abs($px - $x) + abs($py - $y)}]
         if {$d < $distance} {
@@ -222,12 +234,15 @@ foreach diode $diodes {
         }
     }
     if {$best eq "" || $distance > 50 * $::dbu} {
-        error "scan_en: antenna diode [[$diode getInst] getName] is not beside a partition pin"
+        error "scan_en: antenna diode [[$diode getInst] getName] is not beside another load"
     }
-    dict lappend pin_loads [$best getId] $diode
+    dict lappend guarded [$best getId] $diode
+    puts "scan_en: antenna diode [[$diode getInst] getName] stays with [[$best getInst] getName]/[[$best getMTerm] getName]"
 }
-foreach iterm $partition_pins {
-    lappend loads [list {*}[pin_centre $iterm] [dict get $pin_loads [$iterm getId]]]
+set loads {}
+foreach iterm $sinks {
+    if {![dict exists $guarded [$iterm getId]]} continue
+    lappend loads [list {*}[pin_centre $iterm] [dict get $guarded [$iterm getId]]]
 }
 
 # Groups of at most `size` pins by recursive bisection along the longer
@@ -370,7 +385,7 @@ while {[worst_scan_enable_slack min fast] < $hold_margin && $delays < 9} {
 puts "scan_en: $delays delay cells at the root"
 puts [join [scan_enable_timing] \n]
 
-detailed_placement
+legalize_new scan_enable_*
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
@@ -450,7 +465,7 @@ set held [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "COR
 foreach inst $held {
     $inst setPlacementStatus FIRM
 }
-detailed_placement
+legalize_new scan_enable_*
 filler_placement -prefix FILL_SCAN_ENABLE_ {sg13g2_fill_2 sg13g2_fill_1}
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -493,6 +508,8 @@ proc open_nets {} {
     return $nets
 }
 set antenna_failed 0
+set diodes_made 0
+set changed_by_diodes {}
 set last_names {}
 set joined_nets {}
 for {set round 0} {1} {incr round} {
@@ -559,20 +576,39 @@ for {set round 0} {1} {incr round} {
             }
         }
         puts "scan_en: [llength $pins] input pins over an antenna ratio, $freed fill and decap cells taken out"
-        set before_repair [dict create]
-        foreach inst [$block getInsts] {
-            dict set before_repair [$inst getName] 1
-        }
-        if {[catch {repair_antennas} message]} {
-            set dropped 0
-            foreach inst [$block getInsts] {
-                if {![dict exists $before_repair [$inst getName]]} {
-                    odb::dbInst_destroy $inst
-                    incr dropped
-                }
+        # Each input of a net over a ratio gets a diode beside it, and only
+        # the diodes move in legalization (repair_antennas failed here on a
+        # full row, DPL-0036).
+        set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+        set placed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "SIGNAL" || ![ant::check_net_violation [$net getName]]} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set name scan_enable_diode_[incr diodes_made]
+                set diode [odb::dbInst_create $block $diode_master $name]
+                [$diode findITerm A] connect $net
+                set box [$iterm getBBox]
+                $diode setLocation [$box xMin] [$box yMin]
+                $diode setPlacementStatus PLACED
+                incr placed
+                dict set changed_by_diodes [$net getName] $net
             }
-            puts "scan_en: repair_antennas failed and its $dropped diodes were taken out; the nets stay over their ratio: $message"
-            set antenna_failed 1
+        }
+        puts "scan_en: $placed diodes beside the inputs of nets over their antenna ratio"
+        set held [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? $inst : [continue]}}]
+        foreach inst $held {
+            $inst setPlacementStatus FIRM
+        }
+        legalize_new scan_enable_diode_*
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        dict for {name net} $changed_by_diodes {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
         filler_placement -prefix FILL_SCAN_ENABLE_ANTENNA_${round}_ {sg13g2_fill_2 sg13g2_fill_1}
         global_connect
