@@ -262,3 +262,14 @@ $(REV2_DIR)/reports/%_tree.png: $(REV2_DIR)/%/final.odb flow/rev2/tree_picture.p
 
 .PHONY: rev2-pictures
 rev2-pictures: $(REV2_PICTURES)
+
+# The top's scan-enable tree, as the scan-enable stage built it
+$(REV2_DIR)/reports/bsm_top_scan_enable.png: $(REV2_TOP)/final.odb flow/rev2/tree_picture.py
+	@mkdir -p $(@D)
+	@IN_DB=$< PORT=scan_en PANELS=3 TITLE="bsm_top release 2.0: scan_en tree" OUT_PNG=$@ \
+	    openroad -python -no_splash -exit -threads $(THREADS) flow/rev2/tree_picture.py \
+	    > $(REV2_DIR)/reports/bsm_top_scan_enable.log 2>&1 || { tail -20 $(REV2_DIR)/reports/bsm_top_scan_enable.log; rm -f $@; exit 1; }
+	@grep "^tree_picture:" $(REV2_DIR)/reports/bsm_top_scan_enable.log
+
+.PHONY: rev2-scan-enable-picture
+rev2-scan-enable-picture: $(REV2_DIR)/reports/bsm_top_scan_enable.png

@@ -1,14 +1,15 @@
 # ---------------------------------------------------------------------------
-# tree_picture.py : one level's core_clk tree, drawn from its database
+# tree_picture.py : one level's core_clk tree, or the tree of another input
+# port, drawn from its database
 # ---------------------------------------------------------------------------
-# Run by openroad -python with IN_DB, TITLE and OUT_PNG set, and PANELS
-# (1 unless set): the area that the tree covers is cut into that many
-# vertical strips, west to east, drawn one above the other, so that the
-# top's long band stays readable. From the
-# core_clk port through buffers, inverters and clock gates, each net is drawn
-# as a star from its driver to its loads, in the colour of the driver's
-# drive strength; registers and other clock sinks are grey dots, macros and
-# partitions grey boxes.
+# Run by openroad -python with IN_DB, TITLE and OUT_PNG set, PORT (core_clk
+# unless set) and PANELS (1 unless set): the area that the tree covers is
+# cut into that many vertical strips, west to east, drawn one above the
+# other, so that the top's long band stays readable. From the port through
+# buffers and inverters, and for core_clk clock gates, or for another port
+# through buffers and delay cells, each net is drawn as a star from its
+# driver to its loads, in the colour of the driver's drive strength; the
+# other loads are grey dots, macros and partitions grey boxes.
 import os
 import re
 import sys
@@ -37,11 +38,17 @@ if block is None:
     fail(f"{paths['IN_DB']} holds no block")
 die = block.getDieArea()
 micron = block.getDbUnitsPerMicron()
-port = block.findBTerm("core_clk")
+port_name = os.environ.get("PORT", "") or "core_clk"
+port = block.findBTerm(port_name)
 if port is None or port.getNet() is None:
-    fail("no core_clk port with a net")
+    fail(f"no {port_name} port with a net")
 
-TREE = re.compile(r"^sg13g2_(buf|inv|.*lgcp)")
+if port_name == "core_clk":
+    TREE = re.compile(r"^sg13g2_(buf|inv|.*lgcp)")
+    SINK = "clock sink"
+else:
+    TREE = re.compile(r"^sg13g2_(buf|dlygate)")
+    SINK = "load"
 
 
 def kind_of(master):
@@ -84,7 +91,7 @@ while queue:
         elif not inst.getMaster().isBlock() and not master.startswith("sg13g2_antenna"):
             sinks.append(point)
 if not sum(cells.values()):
-    fail("no tree cell below core_clk")
+    fail(f"no tree cell below {port_name}")
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -162,7 +169,7 @@ add_label(title, left, generator_top + height, int(min(1.2 * height, 1.25 * (rig
 # The legend in rows of three, under the die
 labels = [(kind, f"{label} ({cells[kind]})") for kind, label in
           (("d1", "drive 1"), ("d2", "drive 2"), ("d4", "drive 4"), ("d8", "drive 8"), ("d16", "drive 16"),
-           ("gate", "clock gate")) if cells[kind]] + [("sink", f"clock sink ({len(sinks)})")]
+           ("gate", "clock gate")) if cells[kind]] + [("sink", f"{SINK} ({len(sinks)})")]
 column = (right - left) // 3
 for index, (kind, label) in enumerate(labels):
     x = left + (index % 3) * column
