@@ -407,10 +407,23 @@ foreach inst [$block getInsts] {
 }
 # Read back from the database, the trunk and H-tree wires of double width
 # show as open or with Metal5 spacing markers of their own, so they are
-# routed again with the rest, as in the ECO stage (top_eco.tcl).
+# routed again with the rest, as in the ECO stage (top_eco.tcl). So are the
+# nets into the partitions' clock pins, which this session keeps on Metal2
+# and up: left as they were, each ran a Metal4 piece into its partition's
+# obstruction after this stage's routing (12 shorts in the sign-off's
+# routing check of its first full build).
 foreach net [$block getNets] {
     if {[regexp {^clock_(trunk|h1|h2)_} [$net getName]]} {
         dict set changed [$net getName] $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set changed [$net getName] $net
+        }
     }
 }
 set destroyed 0
