@@ -131,26 +131,19 @@ core     ``rst_n``   Asserted asynchronously and released through a two-flop
                      synchronizer in each clock region, one in the top and one
                      in each partition. It may be asserted at any time and
                      must stay low for at least two ``core_clk`` cycles with
-                     the clock running. The datapath is flushed, every
-                     configuration register returns to its reset value and a
-                     running BIST is aborted. The TAP keeps its state.
+                     the clock running.
 TAP      ``trst_n``  Asynchronous, and clears the TAP's registers only. The
-                     TAP returns to Test-Logic-Reset and drops its requests,
-                     and the core keeps running and sees no new request. The
                      TAP stays in Test-Logic-Reset after release while ``tms``
                      is high.
 =======  ==========  ==========================================================
 
-The core's reset ends at the second rising edge of ``core_clk`` after ``rst_n``
-rises, and a configuration word or sample presented in the first cycle after
-that is accepted. While a region is in reset, ``cfg_ready`` and ``ldpc_valid``
-are low and sample valids are ignored. A packet cut by a core reset is discarded
-whole. A TAP request that is high when the core leaves reset is acknowledged
-without being acted on.
+What each reset does, and what the ports do in and after it, is given in the
+interface and register reference, section 12.
 
-In ``test_mode`` the output of each reset synchronizer is replaced by the
-``rst_n`` pin, so that shift data never resets a region. The tester holds
-``rst_n`` and ``trst_n`` high through shift and capture.
+``test_mode`` changes only while ``rst_n`` is low, when both inputs of each
+reset synchronizer's bypass mux (specification, section 2.2) hold the reset
+asserted, and is held through every test. The tester holds ``rst_n`` and
+``trst_n`` high through shift and capture.
 
 4 Power
 =======
@@ -223,10 +216,11 @@ Ports                            Dir   Clock     Modes                Outside  O
 ``cfg_ready``                    out   core_clk  func, bist, capture  3.75 ns  49.9%
 ``ldpc_ready``                   in    core_clk  func, bist, capture  3.0 ns   39.9%
 Other ``ldpc_*``                 out   core_clk  func, bist, capture  3.0 ns   39.9%
-``scan_en``, ``test_mode``       in    core_clk  func, bist, capture  1.0 ns   13.3%
+``scan_en``                      in    core_clk  func, bist, capture  held
+``test_mode``                    in              every mode           static
 Scan chains 0 to 19              both  core_clk  func, bist, capture  1.0 ns   13.3%
 Scan chain 20                    both  tck       func, bist, capture  1.0 ns   2% of 50 ns
-All but JTAG, resets, chain 20   both  core_clk  shift                10 ns    25% of 40 ns
+Others but JTAG and chain 20     both  core_clk  shift                10 ns    25% of 40 ns
 Scan chain 20                    both  tck       shift                10 ns    20% of 50 ns
 ``tms``, ``tdi``                 in    tck       every mode           20 ns    40% of 50 ns
 ``tdo``                          out   tck       every mode           20 ns    40% of 50 ns
@@ -237,9 +231,12 @@ partition's pin. The LDPC pins lie on the east edge (Metal3) and every other pin
 on the south edge (Metal4). ``tdo`` is driven from a register on the falling
 edge of ``tck``. ``rst_n`` and ``trst_n`` carry no budget, because both are
 asserted asynchronously. Inside the block their spread is bounded to 7.5 ns from
-the ``rst_n`` pin and 5.0 ns from the ``trst_n`` pin. The partition's own views
-are timed with 4.5 ns outside on every port in ``func``, ``bist`` and
-``capture`` and 10 ns in ``shift``, with the same drivers and loads.
+the ``rst_n`` pin and 5.0 ns from the ``trst_n`` pin. ``scan_en`` changes only
+in a shift cycle, within its 10 ns, and is low through every at-speed cycle
+(section 6.1). ``test_mode`` changes only while ``rst_n`` is low (section 3).
+The partition's own views are timed with 4.5 ns outside on every port in
+``func``, ``bist`` and ``capture`` and 10 ns in ``shift``, with the same drivers
+and loads, and with ``scan_en`` and ``test_mode`` treated as at the top.
 
 6 Test
 ======
@@ -251,7 +248,22 @@ Every register is scanned. ``scan_en`` and ``test_mode`` are held low in
 functional operation and during BIST. In shift both are high, every clock gate
 is open and ``core_clk`` runs at 40 ns (25 MHz), while the TAP's chain shifts on
 ``tck`` (50 ns). In capture ``scan_en`` is low, ``test_mode`` high and
-``core_clk`` at 7.518 ns. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
+``core_clk`` at 7.518 ns.
+
+At-speed patterns are launched off capture. ``scan_en`` changes only in a
+40 ns shift cycle, at most 10 ns after the ``core_clk`` edge and at least
+40 ns before the next edge of ``core_clk`` and of ``tck``: it falls in the
+cycle that ends at the launch edge and rises in the one that begins at the
+capture edge. The sign-off's shift mode times both changes into every scan
+flop and clock gate and into the partitions' ``scan_en`` pins, and bounds them
+to those 40 ns into the TAP's scan flops. Launch-off-shift, a change of
+``scan_en`` within an at-speed cycle, is not signed off. At the top,
+``scan_en`` reaches its loads through a buffer tree built by location on the
+routed database, in five levels of 681 buffers. In the shift mode the worst
+setup from ``scan_en`` has +23.844 ns at the slow corner (the top's sign-off
+of release 2.0, run rev2-scan-enable).
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 21 chains are listed below, with the lengths that ``make scan-shift-top``
 found in the final netlists of the closing run (commit 3e420c3).
 
@@ -508,18 +520,19 @@ What changes for the chip team:
   Level                                Release 1.1   Release 2.0
   ===================================  ============  ============
   Partition, 256-QAM window            44.475 mW     36.866 mW
-  Top, partitions at that figure       253.329 mW    212.049 mW
+  Top, partitions at that figure       253.329 mW    212.036 mW
   ===================================  ============  ============
 
 * **Masks.** Every layer that holds cells or signal wiring is new at both
   levels; ``make masks-rev2`` lists them against release 1.1. At the
   partition: Activ, GatPoly, Cont, NWell, pSD, Metal1 to Metal5 and Via1 to
   Via4; TopVia1 and TopMetal1 (the supply straps) are release 1.1's. At the
-  top, the same layers and also TopVia1 and TopMetal1 (17.6 um2 and 2,573 um2
+  top, the same layers and also TopVia1 and TopMetal1 (18.0 um2 and 3,016 um2
   of drawn shapes differ, with TopMetal1's fill); TopVia2 and TopMetal2
   (the top's straps, slits and pins) are release 1.1's.
 * **Test.** The scan chains keep their lengths and their ports (section
-  6.1). The partition was placed again, so the order of its flops along its
+  6.1). ``scan_en`` changes only in a shift cycle, and the top's scan-enable
+  tree is new (section 6.1). The partition was placed again, so the order of its flops along its
   four chains follows the new placement: take it from the 2.0 netlist.
   Memory BIST is unchanged (13 of 13 SRAMs pass on the final netlists).
 * **Spare cells.** The partition's spare groups sit where its new placement

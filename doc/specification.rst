@@ -66,7 +66,9 @@ Mode         ``core_clk``     Conditions
 ``capture``  7.518 ns         ``scan_en`` = 0, ``test_mode`` = 1
 ===========  ===============  ==============================================
 
-``tck`` is 50 ns in every mode.
+``scan_en`` changes only in a shift cycle and ``test_mode`` only while
+``rst_n`` is low (integration datasheet, sections 6.1 and 3). ``tck`` is 50 ns
+in every mode.
 
 3 Carrier partition
 ===================
@@ -464,7 +466,10 @@ partition carries no TopMetal2, which is the top's supply layer over it.
 Every register is scanned. Clock gates are ``sg13g2_slgcp_1`` behind the
 ``clock_gate`` wrapper, with the test enable on ``scan_en``. Each partition has
 four chains, and the top has four ``core_clk`` chains and one ``tck`` chain,
-stitched by location. No chain ends on a synchronizer's first stage.
+stitched by location. No chain ends on a synchronizer's first stage. At the
+top, ``scan_en`` reaches its loads through a buffer tree built by location on
+the routed database, within the shift cycle that the integration datasheet
+gives (section 6.1).
 
 Spare-cell groups of two flip-flops, two NAND2, two NOR2, two inverters and two
 buffers, with their inputs tied, are placed on a grid so that every flip-flop is

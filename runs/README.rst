@@ -374,3 +374,36 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck
      - as rev2
      - rev2.rst
+   * - scan-enable-probe
+     - 732651e
+     - bsm_top (release 1.0's databases)
+     - ``signoff run --only timing`` with the shift mode timing ``scan_en`` (10 ns outside, 40 ns), from a copy of ``bsm_top_rev2.toml`` naming release 1.0's routed top: SIGNOFF FAIL, ``setup/shift/slow`` -36.41 ns, 2,627 of 14,790 endpoints
+     - \-36.41 (shift)
+     - \-
+     - \+0.036
+     - \-
+     - \-
+     - \-
+     - scan_enable.rst
+   * - scan-enable-before
+     - 732651e
+     - bsm_top_rev2
+     - Run rev2's routed top (this build's ECO stage through the final stage into a scratch folder) timed by sign-off: shift -37.608 ns (2,651 endpoints); with the old 1.0 ns at speed in capture -61.09 ns (4,671 endpoints) and ``test_mode`` recovery -0.731 ns; the worst path 66.66 ns from the pin through 135 ``sg13g2_buf_1``
+     - \-37.608 (shift)
+     - \-
+     - \+0.041
+     - \-
+     - \-
+     - as rev2
+     - scan_enable.rst
+   * - rev2-scan-enable
+     - e6cd749
+     - bsm_carrier_rev2, bsm_top_rev2
+     - Release 2.0 with ``scan_en`` timed in shift at both levels and ``test_mode`` static; the top's scan-enable stage replaces 737 cells behind the pin's buffer by 681 buffers in five levels; one build folder begun empty, ``make -j 3 signoff THREADS=10`` resumed after each fix; partition ``--record`` SIGNOFF PASS 30, ``--release`` 31; top ``--record`` SIGNOFF PASS 31 (212.036 mW), ``--release`` 32; every own check passing; ``scan_en`` in shift +23.844 ns at the top; flat setup +0.225 ns, hold +0.041 ns
+     - \+0.225 (top), +0.388 (partition)
+     - 0
+     - \+0.041 (top), +0.052 (partition)
+     - 0
+     - 0 on every deck
+     - 80.5% of 4990 x 1225 um (top)
+     - scan_enable.rst

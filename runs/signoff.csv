@@ -46,14 +46,14 @@ bsm_carrier_rev2,cell_area_um2,344348
 bsm_carrier_rev2,core_area_um2,944940
 bsm_carrier_rev2,die_area_um2,978470
 bsm_carrier_rev2,excepted_endpoints,6028
-bsm_carrier_rev2,exceptions,16
+bsm_carrier_rev2,exceptions,15
 bsm_carrier_rev2,hold_slack_ns,0.051654
 bsm_carrier_rev2,max_delays_ns,5
 bsm_carrier_rev2,period_ns,7.518
 bsm_carrier_rev2,power_mw,36.8659
 bsm_carrier_rev2,setup_slack_ns,0.388249
 bsm_carrier_rev2,synth_cells,27118
-bsm_carrier_rev2,timed_endpoints,19274
+bsm_carrier_rev2,timed_endpoints,20790
 bsm_carrier_rev2,wire_length_um,1.12661e+06
 bsm_top,bench_cycles,4313
 bsm_top,bench_llrs_per_cycle,32
@@ -102,16 +102,16 @@ bsm_top_eco2,timed_endpoints,59606
 bsm_top_eco2,wire_length_um,2.48001e+06
 bsm_top_rev2,bench_cycles,4313
 bsm_top_rev2,bench_llrs_per_cycle,32
-bsm_top_rev2,cell_area_um2,519735
+bsm_top_rev2,cell_area_um2,521223
 bsm_top_rev2,core_area_um2,6.11086e+06
 bsm_top_rev2,die_area_um2,6.28705e+06
-bsm_top_rev2,excepted_endpoints,19800
+bsm_top_rev2,excepted_endpoints,20268
 bsm_top_rev2,exceptions,36
-bsm_top_rev2,hold_slack_ns,0.04061
-bsm_top_rev2,max_delays_ns,20.018
+bsm_top_rev2,hold_slack_ns,0.041102
+bsm_top_rev2,max_delays_ns,60.018
 bsm_top_rev2,period_ns,7.518
-bsm_top_rev2,power_mw,212.049
-bsm_top_rev2,setup_slack_ns,0.293695
+bsm_top_rev2,power_mw,212.036
+bsm_top_rev2,setup_slack_ns,0.22527
 bsm_top_rev2,synth_cells,18752
-bsm_top_rev2,timed_endpoints,59606
-bsm_top_rev2,wire_length_um,2.44907e+06
+bsm_top_rev2,timed_endpoints,64338
+bsm_top_rev2,wire_length_um,2.4404e+06

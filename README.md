@@ -27,8 +27,10 @@ Release 1.2, the power-recovery ECO, is not signed off: its power goals
 stand open in `signoff/pending` (Release 1.2 below). Release 2.0, release
 1.1's function rebuilt in all layers with clock trees designed for power, is
 signed off at both levels with both power goals met (partition 36.866 mW,
-top 212.049 mW, 16 to 17% below release 1.1) and is the release to use
-(Release 2.0 below).
+top 212.036 mW, 16 to 17% below release 1.1) and is the release to use
+(Release 2.0 below). Its top's scan-enable tree was rebuilt on the routed
+database, so that the change of `scan_en` within a 40 ns shift cycle is
+timed and met at both levels (Scan enable and test mode, below).
 
 ## Targets and results
 
@@ -171,8 +173,19 @@ outline and supply taps are release 1.1's at both levels (the sign-off's
 `frozen` check against release 1.0's databases built in the same folder).
 
 **Release 2.0 is signed off at both levels, with both power goals met, and
-is the release to use.** Every figure below is from run rev2 (commit
-7ac0837): a clean clone of 8c3f4bd with an empty build folder ran `make -j 3
+is the release to use.** Its top now carries a scan-enable stage after its
+ECO stage (Scan enable and test mode, below). The figures below are from
+run rev2-scan-enable (commit e6cd749) where the row names it, and from run
+rev2 (commit 7ac0837) where that run's figure was measured again there or
+the partition alone gives it: the partition's layout is the same in both
+(12 of its 14 sign-off figures in `runs/signoff.csv` are equal; exceptions
+and timed endpoints changed with the shift mode). Run rev2-scan-enable is one
+build folder, begun empty at aeb43ca, on which `make -j 3 signoff
+THREADS=10` was run again after each fix of the new stage and its sign-off
+configuration (295742f, 3f74639, 4d744eb, e6cd749), make redoing only what
+those changed; release 1.0's sums held on it. The whole `make signoff` has
+not run in one piece on a clean clone since the stage was added. Run rev2:
+a clean clone of 8c3f4bd with an empty build folder ran `make -j 3
 signoff THREADS=10`, which rebuilt release 1.0 at both levels and matched its
 sums, built release 2.0, and passed the partition's record and release runs;
 the top's ECO stage was then fixed (7ac0837: the SRAM inputs' slew, see
@@ -180,7 +193,7 @@ the top's ECO stage was then fixed (7ac0837: the SRAM inputs' slew, see
 `make signoff` run one by one on the same build. The whole `make -j 3 signoff
 THREADS=10` then ran in one piece on a clean clone of the release commit,
 9090dfb, with an empty build folder (run rev2-onepiece): it passed in 2 h 36
-min on this machine's 15 cores, every figure below repeated, and both levels'
+min on this machine's 15 cores, every figure of run rev2 repeated, and both levels'
 netlists and DEFs came out byte for byte those of run rev2 (excerpt
 `runs/rev2_onepiece.txt`). `make -j 2 signoff-1.1 THREADS=10` then signed
 off release 1.1 on the same build in 1 h 18 min, every figure release 1.1's.
@@ -188,26 +201,29 @@ off release 1.1 on the same build in 1 h 18 min, every figure release 1.1's.
 | Target (specification, section 12) | Limit | Release 1.1 | Release 2.0 | Run, commit |
 |---|---|---|---|---|
 | Power, partition, 256-QAM window | at most 42.251 mW (5% below 1.1) | 44.475 mW | 36.866 mW (-17.1%) | 1.1: power-baseline, c81364b (same figure on this build); 2.0: rev2, `bsm_carrier_rev2 --record`, 7ac0837 |
-| Power, top, partitions at their windowed figure | at most 240.662 mW | 253.329 mW | 212.049 mW (-16.3%) | rev2, `bsm_top_rev2 --record`, 7ac0837 |
-| Clock power (sign-off's clock group) | none | partition 10.789 mW, top 20.865 mW | partition 4.061 mW, top 10.215 mW | rev2, 7ac0837 |
-| Setup, every mode, slow | at least +0.10 ns | partition +0.318, top +0.160, flat +0.143 ns | partition +0.388, top +0.294, flat +0.294 ns | rev2 sign-off runs and `make flat-timing RELEASE=2.0`, 7ac0837 |
+| Power, top, partitions at their windowed figure | at most 240.662 mW | 253.329 mW | 212.036 mW (-16.3%; 212.049 mW before the scan-enable stage, run rev2) | rev2-scan-enable, `bsm_top_rev2 --record`, e6cd749 |
+| Clock power (sign-off's clock group) | none | partition 10.789 mW, top 20.865 mW | partition 4.061 mW, top 10.215 mW | rev2, 7ac0837; the same in rev2-scan-enable, e6cd749 |
+| Setup, every mode, slow | at least +0.10 ns | partition +0.318, top +0.160, flat +0.143 ns | partition +0.388, top +0.225, flat +0.225 ns (top and flat +0.294 before the scan-enable stage, run rev2; the worst path, `u_mbist.check_expect` to `u_mbist.fail[1]`, moved with the clock trunk's nets, which the stage routes again) | rev2-scan-enable sign-off runs and `make flat-timing RELEASE=2.0`, e6cd749 |
 | Hold, every mode, both corners | at least +0.020 ns | partition +0.020, top +0.036, flat +0.020 ns | partition +0.052, top +0.041, flat +0.041 ns | the same |
-| Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.540 ns slow, 1.502 ns fast | `make flat-timing RELEASE=2.0`, 7ac0837 |
-| Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.657 ns, 0.259 ns | the same and `make group-latency-rev2` |
+| `scan_en` into every scan flop, clock gate and partition pin, shift (10 ns outside, 40 ns) | met | not timed | top +23.844 ns (sign-off, at `u_carrier2`'s pin), TAP's flops +23.124 ns of their 40 ns bound (the stage's own timing); partition +27.159 ns; before the scan-enable stage -37.608 ns | rev2-scan-enable, e6cd749; scan-enable-before (`runs/scan_enable.rst`) |
+| Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.541 ns slow, 1.507 ns fast | `make flat-timing RELEASE=2.0`, e6cd749 |
+| Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.652 ns, 0.263 ns | the same and `make group-latency-rev2` |
 | Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.985 ns after the pin, skew 0.305 ns slow, 0.113 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.057 ns by its final report and 2.111 ns on the sign-off's parasitics (`make rev2-trees`), **57 to 111 ps over**, skew 0.293 and 0.304 ns; with the top's `sg13g2_buf_16` on that port 2.007 ns, 7 ps over | rev2, 7ac0837; probe-driver (`runs/rev2.rst`) |
-| Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837 |
-| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.617%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, 7ac0837 |
-| Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 95.0% | `make check-physical` with `RELEASE=1.1` and `RELEASE=2.0` on the rev2 build, 7ac0837 |
+| Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837; the same in rev2-scan-enable, e6cd749 |
+| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.618%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, e6cd749 |
+| Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 94.2% (95.0% before the scan-enable stage, which puts back fill rather than decap where its cells left room) | `make check-physical` with `RELEASE=1.1` and `RELEASE=2.0` on the rev2-scan-enable build, e6cd749 |
 | Spares: every flop within 200 um of an unused spare of each kind; share | 200 um; about 1.5% | partition 196.7 um (nand2), 1.38%; top 182.6 um to any kind, 205.0 um to a buf, **2 flops beyond 200 um of an unused buf**, 1.48% | partition 190.1 um (nand2), 1.59%; top 186.6 um to any kind, 204.6 um to a buf, **2 flops beyond 200 um of an unused buf** (the top's spares are release 1.0's, placed with its top), 1.62% | the same |
 | Partition utilization | about 54% | 54.0% | 51.4% (same outline, smaller clock cells and downsizing) | the same |
-| Scan shift, BIST, reset check | 21 chains, 13 SRAMs | pass | 21 of 21 chains (4 of 4 in the partition), 13 of 13 SRAMs (2 of 2 alone), `xcheck` passes | `make scan-shift-*`, `bist-final`, `xcheck` with `RELEASE=2.0`, 7ac0837 |
-| DRC, LVS, antenna with IHP fill | clean | clean | clean at both levels (whole sign-off runs, the top with the partitions as passing black boxes) | rev2 sign-off and release runs, 7ac0837 |
-| Interface | release 1.1's | - | ports, pins, pin order and outline kept at both levels (`frozen`); the partition's LEF byte for byte release 1.1's; 328 top pins and 10 supply taps | rev2, 7ac0837 |
+| Scan shift, BIST, reset check | 21 chains, 13 SRAMs | pass | 21 of 21 chains (4 of 4 in the partition), 13 of 13 SRAMs (2 of 2 alone), `xcheck` passes | `make scan-shift-*`, `bist-final`, `xcheck` with `RELEASE=2.0`, e6cd749 |
+| DRC, LVS, antenna with IHP fill | clean | clean | clean at both levels (whole sign-off runs, the top with the partitions as passing black boxes) | rev2-scan-enable sign-off and release runs, e6cd749 |
+| Interface | release 1.1's | - | ports, pins, pin order and outline kept at both levels (`frozen`); the partition's LEF byte for byte release 1.1's; 328 top pins and 10 supply taps | rev2, 7ac0837; `frozen` again in rev2-scan-enable, e6cd749 |
 
-Both levels' sign-off: `bsm_carrier_rev2` SIGNOFF PASS, 30 checks, and
-`--release` SIGNOFF PASS, 31 checks; `bsm_top_rev2` SIGNOFF PASS, 31 checks,
-and `--release` SIGNOFF PASS, 32 checks. Every own check of `make signoff` passed on the
-2.0 build: flat timing in every mode at both corners, the latency table by
+Both levels' sign-off (run rev2-scan-enable): `bsm_carrier_rev2` SIGNOFF
+PASS, 30 checks, and `--release` SIGNOFF PASS, 31 checks; `bsm_top_rev2`
+SIGNOFF PASS, 31 checks, and `--release` SIGNOFF PASS, 32 checks; `make -j 3
+signoff THREADS=10` ended "signoff: release 2.0 signed off at both levels,
+every own check passing, both release runs passing". Every own check of
+`make signoff` passed on that build: flat timing in every mode at both corners, the latency table by
 group against release 1.1, scaled IR, the physical checks, scan shift, BIST,
 the reset check, the tree reports and pictures, the mask comparison and the
 hand-off views. The clock trees cost no margin that the limits need; the
@@ -218,6 +234,38 @@ constraints put on the clock port, which is listed as open in
 the top's own from 20.9 to 10.2 mW; the rest of the saving is downsizing
 (0.6 mW at each partition) and smaller register clock loads.
 
+### Scan enable and test mode
+
+`scan_en` changes only in a 40 ns shift cycle: at most 10 ns after the
+`core_clk` edge and at least 40 ns before the next edge of `core_clk` and of
+`tck`, falling in the cycle that ends at the launch edge of an at-speed
+capture and rising in the one that begins at its capture edge (integration
+datasheet, sections 5 and 6.1). Both levels' shift mode times that change
+into every scan flop, clock gate and partition pin, and bounds it to 40 ns
+into the TAP's scan flops on `tck`; every other mode holds `scan_en` low.
+`test_mode` is static: it changes only while `rst_n` is low and is held in
+every mode. Launch-off-shift, a change of `scan_en` within an at-speed
+cycle, is not signed off.
+
+Timed with these constraints, the layout that run rev2 built failed
+(run scan-enable-before, `runs/scan_enable.rst`): the far scan flops saw
+the pin's change 66.66 ns later at the slow corner, through up to 135
+`sg13g2_buf_1` in a row, since the flow leaves the setup of `scan_en` out
+and its repair had served the 4,737 loads by fanout alone (shift setup
+-37.608 ns, 2,651 endpoints; at the old datasheet figure of 1.0 ns at speed
+-61.09 ns, 4,671 endpoints, and `test_mode` -0.731 ns of recovery). The
+partition met both at its own 4.5 ns and needs no change. The top now has a
+scan-enable stage after its ECO stage (`flow/rev2/top_scan_enable.tcl`,
+`make` target `12_scan_enable`): it replaces the 737 cells behind the pin's
+buffer by a tree of 681 buffers built by location in five levels, with
+every other cell locked, and routes the changed nets again. Its shift-mode
+setup from `scan_en` is then +23.124 ns (TAP bound) and +24.190 ns
+(partition pin) at slow, hold +0.809 ns at fast, on the stage's own
+extraction. `make rev2-scan-enable-picture` draws the tree
+(`runs/rev2_top_scan_enable.png`). At 1.0 ns at speed the tree would reach
+every `core_clk` flop with +0.362 ns but miss the TAP's one-period bound by
+0.118 ns, and `test_mode` would miss by 0.471 ns; neither is offered.
+
 `make signoff` signs off release 2.0; `make handoff` and the own checks read
 release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 
@@ -226,7 +274,7 @@ release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 | 1.0 | Signed off (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build | `runs/closing.rst` |
 | 1.1 | Signed off (run closing-1.1, commit 1958b73); its sums held again on the rev2 build | `runs/closing_eco1.rst` |
 | 1.2 | Not signed off: power goals missed at both levels | `runs/eco2.rst` |
-| 2.0 | Signed off at both levels with both power goals met (run rev2, commit 7ac0837): **the release to use** | `runs/rev2.rst` |
+| 2.0 | Signed off at both levels with both power goals met (run rev2, commit 7ac0837), and again with the top's scan-enable stage and `scan_en` timed in shift (run rev2-scan-enable, commit e6cd749): **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
 
 ## RTL freeze
 
