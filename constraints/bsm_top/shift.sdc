@@ -73,9 +73,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 
 # scan_en also reaches the scan flops of the TAP's chain, which shift on tck.
 # The tester changes it at most 10 ns after a core_clk edge and at least 40 ns
-# before the next edge of either clock, so into the TAP's flops its change is
-# bounded to that 40 ns from the core_clk edge, in place of the crossing's
-# one period above; its hold there is left out with the crossing's.
+# before the next edge of tck, so into the TAP's flops its change is bounded
+# to 40 ns from that core_clk edge, in place of the crossing's one period
+# above; its hold there is left out with the crossing's.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks tck]
 
 # ---------------------------------------------------------------------------
