@@ -251,8 +251,8 @@ is open and ``core_clk`` runs at 40 ns (25 MHz), while the TAP's chain shifts on
 ``core_clk`` at 7.518 ns.
 
 At-speed patterns are launched off capture. ``scan_en`` changes only in a
-40 ns shift cycle, at most 10 ns after the ``core_clk`` edge and at least
-40 ns before the next edge of ``core_clk`` and of ``tck``: it falls in the
+40 ns shift cycle, at most 10 ns after the ``core_clk`` edge that begins the
+cycle, and at least 40 ns before the next edge of ``tck``: it falls in the
 cycle that ends at the launch edge and rises in the one that begins at the
 capture edge. The sign-off's shift mode times both changes into every scan
 flop and clock gate and into the partitions' ``scan_en`` pins, and bounds them

@@ -30,7 +30,10 @@ signed off at both levels with both power goals met (partition 36.866 mW,
 top 212.036 mW, 16 to 17% below release 1.1) and is the release to use
 (Release 2.0 below). Its top's scan-enable tree was rebuilt on the routed
 database, so that the change of `scan_en` within a 40 ns shift cycle is
-timed and met at both levels (Scan enable and test mode, below).
+timed and met at both levels (Scan enable and test mode, below). **Release
+2.0 with the scan-enable stage is not signed off until the whole `make
+signoff` passes in one piece on a clean clone with an empty build folder**:
+its figures come from one build folder resumed after each fix.
 
 ## Targets and results
 
@@ -172,9 +175,11 @@ floorplan, pins, grid, scan, spare and placement scripts; the top is release
 outline and supply taps are release 1.1's at both levels (the sign-off's
 `frozen` check against release 1.0's databases built in the same folder).
 
-**Release 2.0 is signed off at both levels, with both power goals met, and
-is the release to use.** Its top now carries a scan-enable stage after its
-ECO stage (Scan enable and test mode, below). The figures below are from
+**Release 2.0 was signed off at both levels, with both power goals met, by
+run rev2, and is the release to use.** Its top now carries a scan-enable
+stage after its ECO stage (Scan enable and test mode, below); with that
+stage it is not signed off until the whole `make signoff` passes in one
+piece on a clean clone with an empty build folder. The figures below are from
 run rev2-scan-enable (commit e6cd749) where the row names it, and from run
 rev2 (commit 7ac0837) where that run's figure was measured again there or
 the partition alone gives it: the partition's layout is the same in both
@@ -237,8 +242,8 @@ the top's own from 20.9 to 10.2 mW; the rest of the saving is downsizing
 ### Scan enable and test mode
 
 `scan_en` changes only in a 40 ns shift cycle: at most 10 ns after the
-`core_clk` edge and at least 40 ns before the next edge of `core_clk` and of
-`tck`, falling in the cycle that ends at the launch edge of an at-speed
+`core_clk` edge that begins the cycle, and at least 40 ns before the next edge
+of `tck`, falling in the cycle that ends at the launch edge of an at-speed
 capture and rising in the one that begins at its capture edge (integration
 datasheet, sections 5 and 6.1). Both levels' shift mode times that change
 into every scan flop, clock gate and partition pin, and bounds it to 40 ns
@@ -274,7 +279,7 @@ release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 | 1.0 | Signed off (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build | `runs/closing.rst` |
 | 1.1 | Signed off (run closing-1.1, commit 1958b73); its sums held again on the rev2 build | `runs/closing_eco1.rst` |
 | 1.2 | Not signed off: power goals missed at both levels | `runs/eco2.rst` |
-| 2.0 | Signed off at both levels with both power goals met (run rev2, commit 7ac0837), and again with the top's scan-enable stage and `scan_en` timed in shift (run rev2-scan-enable, commit e6cd749): **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
+| 2.0 | Signed off at both levels with both power goals met (run rev2, commit 7ac0837); with the top's scan-enable stage and `scan_en` timed in shift, passing on one build folder resumed after each fix (run rev2-scan-enable, commit e6cd749) but not signed off until the whole `make signoff` passes in one piece on a clean clone: **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
 
 ## RTL freeze
 
