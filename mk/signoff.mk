@@ -11,7 +11,8 @@
 # checks and the hand-off views follow on the same databases, and each
 # level's release run follows its own passing run. `make signoff` signs
 # off release 2.0; `make signoff-1.2`, `make signoff-1.1` and
-# `make signoff-1.0` sign off the earlier releases.
+# `make signoff-1.0` run the earlier releases' sign-off, which fails on
+# their tops' scan_en timing in shift (signoff/pending).
 #
 # SIGNOFF_JOBS is the cores of each sign-off run. The top's DRC decks run
 # side by side within it, and their memory grows with their number: a run

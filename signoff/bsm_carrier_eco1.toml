@@ -78,12 +78,12 @@ names  = ["cfg_wdata[7]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
 reason = "reserved bits of the 16-bit register bus, which no carrier register uses"
 
 # The reset synchronizer bypass of test_mode is a mux on its output, so the
-# capture mode gets an entry of its own ahead of the functional one.
+# shift and capture modes get an entry of their own ahead of the functional one.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-modes  = ["capture"]
-reason = "in test_mode the rst_n pin replaces the synchronizer's output; the tester holds rst_n high through capture"
+modes  = ["shift", "capture"]
+reason = "in test_mode the rst_n pin replaces the synchronizer's output; the tester holds rst_n high through shift and capture"
 
 [[crossing]]
 scheme = "reset"

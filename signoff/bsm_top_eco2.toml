@@ -62,12 +62,12 @@ sdc  = ["constraints/bsm_top/capture.sdc"]
 # Crossings
 # ---------------------------------------------------------------------------
 # The reset synchronizer bypass of test_mode is a mux on its output, so the
-# capture mode gets an entry of its own ahead of the functional ones.
+# shift and capture modes get an entry of their own ahead of the functional ones.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "trst_n"]
-modes  = ["capture"]
-reason = "in test_mode the rst_n pin replaces the reset synchronizer's output, and the tester holds rst_n and trst_n high through capture"
+modes  = ["shift", "capture"]
+reason = "in test_mode the rst_n pin replaces the reset synchronizer's output, and the tester holds rst_n and trst_n high through shift and capture"
 
 [[crossing]]
 scheme = "reset"
