@@ -407,3 +407,14 @@ area over the core. A dash means that the run did not measure the figure.
      - 0 on every deck
      - 80.5% of 4990 x 1225 um (top)
      - scan_enable.rst
+   * - old-releases-shift
+     - ce9934c
+     - bsm_carrier, bsm_carrier_eco1, bsm_top, bsm_top_eco1
+     - Releases 1.0 and 1.1 as released (the rev2-scan-enable build's databases), ``signoff run --only timing,crossings`` with the shared mode files: first run, partitions FAIL crossings only (1,504 unlisted from ``rst_n`` in shift), tops FAIL crossings (4,654) and ``setup/shift`` (-36.41 ns slow, -11.565 ns typical, 2,627 of 14,790 endpoints); with the reset bypass's entry naming shift, partitions pass (``scan_en`` +27.192 and +27.191 ns), tops open on the shift items alone, which stand in ``signoff/pending``
+     - \-36.41 (top, shift), +0.318 (partition)
+     - \-
+     - \+0.036 (top), +0.020 (partition)
+     - \-
+     - \-
+     - \-
+     - scan_enable.rst

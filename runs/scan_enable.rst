@@ -235,11 +235,55 @@ the tree from the final database: 580 ``buf_2``, 88 ``buf_4`` (87 of the
 tree's and the pin's own), 11 ``buf_8`` and 3 ``buf_16`` over 4,728 loads,
 the pin's delay cell drawn as drive 1.
 
+The older releases (run old-releases-shift)
+===========================================
+
+The mode files are shared by every release's sign-off configuration, so
+releases 1.0 to 1.2 are now judged with ``scan_en`` timed in shift as well.
+Their layouts are kept as released and were not rebuilt. Their routed
+databases are those of the rev2-scan-enable build folder, where release
+1.0's sums held at both levels and release 1.1 was rebuilt for the
+baseline. ``signoff run signoff/NAME.toml --only timing,crossings -j 4``
+timed each configuration whose databases were there:
+
+.. code-block:: text
+
+   first run, with the configurations as they were
+     bsm_carrier        FAIL crossings unlisted/shift: 1,504 crossings from rst_n
+                        timing passes; scan_en in shift +27.192 ns at slow
+     bsm_carrier_eco1   FAIL crossings unlisted/shift: the same
+                        timing passes; scan_en in shift +27.191 ns at slow
+     bsm_top            FAIL crossings unlisted/shift: 4,654 crossings from rst_n and trst_n
+                        FAIL setup/shift/slow -36.41 ns  scan_en to u_datapath/u_output/ldpc_data[153] SCE,
+                                                        2,627 of 14,790 endpoints
+                        FAIL setup/shift/typ  -11.565 ns 1,024 endpoints
+     bsm_top_eco1       the same as bsm_top (release 1.0's top with release 1.1's views)
+
+   second run, with the reset bypass's crossing entry naming shift as well
+     bsm_carrier        SIGNOFF PARTIAL, every check run passing
+     bsm_carrier_eco1   SIGNOFF PARTIAL, every check run passing
+     bsm_top            SIGNOFF PARTIAL, open: slack (the two shift items)
+     bsm_top_eco1        SIGNOFF PARTIAL, open: slack (the two shift items)
+
+The crossings are the reset bypass's, which release 2.0's configurations
+already list in shift; the older configurations named only capture, and now
+name both, as release 2.0's do. On release 1.0's top the change of
+``scan_en`` reaches the worst endpoint 65.52 ns after the pin at slow,
+through 134 ``sg13g2_buf_1`` in a row, as on run rev2's top before the
+scan-enable stage. The shift items of the three tops stand in
+``signoff/pending`` with these figures. Release 1.2's databases were not
+built here: its top is release 1.1's, so its row gives release 1.1's
+figure, and its partition's crossing entry was changed as the others'
+without a run.
+
 Open
 ====
 
 - The whole ``make signoff`` has not run in one piece on a clean clone
   since the stage was added.
+- Releases 1.0 and 1.1 miss the datasheet's ``scan_en`` timing in shift at
+  the top (-36.41 ns at slow, ``signoff/pending``); release 1.2's top was not
+  timed with the new shift mode, since its databases were not built.
 - ``scan_en`` at speed is not signed off (launch-off-shift is not offered);
   on the mended layout it would miss the one-period bound into the TAP's
   flops by 0.118 ns, and ``test_mode`` its recovery by 0.471 ns.

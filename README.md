@@ -23,8 +23,12 @@ spare reach and share, decap share, scan shift through all 21 chains, memory
 BIST on all 13 SRAMs, the four-state reset check and the hand-off views.
 Both levels' `signoff run --release` passes on the same build (Release 1.0
 below). Release 1.1 is signed off the same way on its own closing run.
-Release 1.2, the power-recovery ECO, is not signed off: its power goals
-stand open in `signoff/pending` (Release 1.2 below). Release 2.0, release
+Releases 1.0 and 1.1 were signed off at their own commits with `scan_en`
+untimed; their top, kept as released, misses the `scan_en` timing that the
+integration datasheet now gives (shift setup -36.41 ns), which stands in
+`signoff/pending`, so that `make signoff-1.0` and `make signoff-1.1` now
+fail on it. Release 1.2, the power-recovery ECO, is not signed off: its
+power goals stand open in `signoff/pending` (Release 1.2 below). Release 2.0, release
 1.1's function rebuilt in all layers with clock trees designed for power, is
 signed off at both levels with both power goals met (partition 36.866 mW,
 top 212.036 mW, 16 to 17% below release 1.1) and is the release to use
@@ -87,12 +91,24 @@ the constraints and the flow of release 1.0 are kept as released, so that
 `make` rebuilds its databases exactly: run eco1 rebuilt both levels from an
 empty build folder and matched the SHA-256 sums of both final netlists and
 DEFs (`eco/eco1/release_1.0.sha256`), and so did the closing run of release
-1.1. `make -j 2 signoff-1.0 THREADS=10` signs off release 1.0 on a build of it
-with its own configurations (`signoff/bsm_carrier.toml`, `signoff/bsm_top.toml`),
-and `RELEASE=1.0` points the own checks and `make handoff` at it. It ran on
-the build of the closing run of release 1.1 at commit 0cbb025 (1 h 36 min,
-`runs/closing_eco1.rst`): SIGNOFF PASS at both levels and in both release
-runs, every own check passing, every figure that of the closing run.
+1.1. `make -j 2 signoff-1.0 THREADS=10` runs release 1.0's sign-off on a
+build of it with its own configurations (`signoff/bsm_carrier.toml`,
+`signoff/bsm_top.toml`), and `RELEASE=1.0` points the own checks and `make
+handoff` at it. It passed on the build of the closing run of release 1.1 at
+commit 0cbb025 (1 h 36 min, `runs/closing_eco1.rst`): SIGNOFF PASS at both
+levels and in both release runs, every own check passing, every figure that
+of the closing run.
+
+Release 1.0 was signed off with `scan_en` held in every mode. The mode
+files are shared by every release, and the shift mode now times the change
+of `scan_en` (Scan enable and test mode, below). Timed so, release 1.0's
+partition meets it (`scan_en` in shift +27.192 ns at slow), but its top
+misses it: `setup/shift/slow` -36.41 ns from `scan_en` to
+`u_datapath/u_output/ldpc_data[153]` SCE, 2,627 of 14,790 endpoints, and
+-11.565 ns at typical (run old-releases-shift, `runs/scan_enable.rst`).
+The miss stands in `signoff/pending` under `bsm_top`, so that `make
+signoff-1.0` now fails on it. Release 1.0's layout is kept as released and
+was not rebuilt; release 2.0 carries the mended scan-enable tree.
 
 ## Release 1.1
 
@@ -124,7 +140,12 @@ comparison and the hand-off views (46) passing on the 1.1 build; the ECO's
 fix paths keep 3.303 ns of setup and 0.336 ns of hold slack. Every figure
 equals that of run eco1 (commits ccfc297 and 2db216f, `runs/eco1.rst`), where
 the ECO was developed and first signed off in steps. `signoff/pending` held
-no row for release 1.1.
+no row for release 1.1 then. Release 1.1 was signed off with `scan_en`
+untimed; its top is release 1.0's and misses the datasheet's `scan_en`
+timing in the same way (shift setup -36.41 ns at slow, run
+old-releases-shift), which stands in `signoff/pending` under `bsm_top_eco1`,
+so that `make signoff-1.1` now fails on it. Its partition meets it
+(+27.191 ns).
 
 ## Release 1.2
 
@@ -159,7 +180,9 @@ The stage is `flow/eco2/` (`make eco2`), with the configurations
 `signoff/bsm_carrier_eco2.toml` and `signoff/bsm_top_eco2.toml` (release 1.0's
 limits under their names, a `[frozen]` table from release 1.1's databases,
 the power window and goals). `make signoff-1.2` runs release 1.2 and fails
-on the open goals.
+on the open goals and on its top's `scan_en` timing in shift, which is
+release 1.1's top and stands in `signoff/pending` with release 1.1's figure
+(release 1.2's databases were not built to time it again).
 
 
 ## Release 2.0
@@ -276,9 +299,9 @@ release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 
 | Release | State | Record |
 |---|---|---|
-| 1.0 | Signed off (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build | `runs/closing.rst` |
-| 1.1 | Signed off (run closing-1.1, commit 1958b73); its sums held again on the rev2 build | `runs/closing_eco1.rst` |
-| 1.2 | Not signed off: power goals missed at both levels | `runs/eco2.rst` |
+| 1.0 | Signed off at its own commit with `scan_en` untimed (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build. Its top misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing.rst`, `runs/scan_enable.rst` |
+| 1.1 | Signed off at its own commit with `scan_en` untimed (run closing-1.1, commit 1958b73); its sums held again on the rev2 build. Its top, release 1.0's, misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing_eco1.rst`, `runs/scan_enable.rst` |
+| 1.2 | Not signed off: power goals missed at both levels; its top, release 1.1's, misses the `scan_en` timing in shift as well | `runs/eco2.rst` |
 | 2.0 | Signed off at both levels with both power goals met (run rev2, commit 7ac0837); with the top's scan-enable stage and `scan_en` timed in shift, passing on one build folder resumed after each fix (run rev2-scan-enable, commit e6cd749) but not signed off until the whole `make signoff` passes in one piece on a clean clone: **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
 
 ## RTL freeze
@@ -303,7 +326,7 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
 | `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale, routes the changed and open nets again, joins the router's gaps and `top-gds` draws the collectors' slits into the GDS |
 | `make -j 3 signoff THREADS=10` | Release 2.0 (`-j 3` lets the 2.0 top's flow run beside the partition's sign-off runs and release 1.0's top): release 1.0 rebuilt to GDS and checked against its sums, ECO 1's synthesis of the 1.1 RTL, release 2.0 in `build/rev2/` (`make rev2`), `signoff run --record` on `bsm_carrier_rev2` and its `--release` run, then `signoff run --record` on `bsm_top_rev2` (at `SIGNOFF_JOBS` cores, 6 by default) and its `--release` run, and every own check below on the 2.0 build with the tree reports, the tree pictures, the mask comparison and the latency table against release 1.1 (which needs release 1.1's baseline runs); fails at the end unless every step passed |
-| `make -j 2 signoff-1.2 THREADS=10`, `make -j 2 signoff-1.1 THREADS=10`, `make -j 2 signoff-1.0 THREADS=10` | The same for releases 1.2, 1.1 and 1.0 on their own configurations (1.2 fails on its open power goals) |
+| `make -j 2 signoff-1.2 THREADS=10`, `make -j 2 signoff-1.1 THREADS=10`, `make -j 2 signoff-1.0 THREADS=10` | The same for releases 1.2, 1.1 and 1.0 on their own configurations; each now fails, since its top misses the `scan_en` timing of the shift mode (`signoff/pending`), and 1.2 also on its open power goals |
 | `make rev2`, `make rev2-carrier`, `make rev2-top`, `make rev2-trees`, `make rev2-pictures`, `make masks-rev2`, `make group-latency-rev2`, `make group-latency-rev2-bad` | Release 2.0's build (`flow/rev2/`, `mk/rev2.mk`) of the partition and of the top; each level's clock tree at the clock-tree stage against release 1.0's and routed against release 1.1's (`flow/rev2/tree_report.tcl`); the pictures of the new trees; the masks that differ from release 1.1; every top sink's latency at slow and fast against release 1.1 by group (`scripts/rev2_latency.py`), and that check shown failing on a late register and on a missing sink |
 | `make power-baseline`, `make power-baseline-1.0`, `make power-breakdown` | Release 1.1's power with the partition over its 256-QAM window and the top counting it so, with the sign-off's parasitics (the ECO's inputs); release 1.0 the same way; the breakdown by unit, cell, drive and clock network (`scripts/power_breakdown.py`) |
 | `make eco2`, `make eco2-picture`, `make masks-eco2`, `make group-latency`, `make worst-paths` | ECO 2 in `build/eco2/`; the picture of its changed cells; the masks that differ from release 1.1; every top clock sink's latency at slow and fast against release 1.1, by group; each level's worst setup and hold paths of releases 1.1 and 1.2 |
