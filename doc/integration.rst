@@ -261,7 +261,7 @@ to those 40 ns into the TAP's scan flops. Launch-off-shift, a change of
 ``scan_en`` reaches its loads through a buffer tree built by location on the
 routed database, in five levels of 681 buffers. In the shift mode the worst
 setup from ``scan_en`` has +23.844 ns at the slow corner (the top's sign-off
-of release 2.0, run rev2-scan-enable).
+of release 2.0, run rev2-scan-enable-onepiece, commit 993a1ab).
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 21 chains are listed below, with the lengths that ``make scan-shift-top``
@@ -468,9 +468,11 @@ levels' clock trees designed for power (specification, section 12). Ports,
 pins, pin order, outline and supply taps are release 1.1's at both levels
 (the sign-off's ``frozen`` check on each level), the partition's LEF is
 release 1.1's byte for byte, and no function, register name, clock gate,
-mode or SRAM place changes. The figures below come from run rev2
-(``runs/rev2.rst``): both levels' sign-off runs and ``make flat-timing
-RELEASE=2.0`` on its build.
+mode or SRAM place changes. The figures below come from run
+rev2-scan-enable-onepiece (commit 993a1ab, ``runs/scan_enable.rst``): the
+whole ``make signoff`` on a clean checkout with an empty build folder, with
+both levels' sign-off runs and ``make flat-timing RELEASE=2.0`` on its
+build.
 
 What changes for the chip team:
 
@@ -480,20 +482,20 @@ What changes for the chip team:
   =======================================  =====================================  =====================================
   Figure                                   Release 1.1 (slow, fast)               Release 2.0 (slow, fast)
   =======================================  =====================================  =====================================
-  Insertion to the latest sink             3.315 ns, 1.470 ns                     3.540 ns, 1.502 ns
-  Earliest sink (codeword SRAM clock pin)  2.574 ns, 1.137 ns                     2.883 ns, 1.243 ns
-  Skew over every sink (limit 0.8 ns)      0.741 ns, 0.333 ns                     0.657 ns, 0.259 ns
-  Mean arrival, top's registers            3.075 ns, 1.358 ns                     3.367 ns, 1.438 ns
-  Mean arrival, partitions' registers      3.104 ns, 1.384 ns                     3.356 ns, 1.434 ns
-  Partition clock pins                     1.612 to 1.740 ns, 0.720 to 0.775 ns   1.458 to 1.466 ns, 0.656 to 0.661 ns
+  Insertion to the latest sink             3.315 ns, 1.470 ns                     3.541 ns, 1.507 ns
+  Earliest sink (codeword SRAM clock pin)  2.574 ns, 1.137 ns                     2.889 ns, 1.243 ns
+  Skew over every sink (limit 0.8 ns)      0.741 ns, 0.333 ns                     0.652 ns, 0.263 ns
+  Mean arrival, top's registers            3.075 ns, 1.358 ns                     3.373 ns, 1.441 ns
+  Mean arrival, partitions' registers      3.104 ns, 1.384 ns                     3.362 ns, 1.436 ns
+  Partition clock pins                     1.612 to 1.740 ns, 0.720 to 0.775 ns   1.461 to 1.476 ns, 0.657 to 0.666 ns
   Skew inside each partition               0.240 ns, 0.097 ns                     0.305 ns, 0.113 ns
   =======================================  =====================================  =====================================
 
-  Release 1.1's column is ``make flat-timing RELEASE=1.1`` on the same
+  Release 1.1's column is ``make flat-timing RELEASE=1.1`` on run rev2's
   build folder, whose release 1.0 and 1.1 databases match their sums.
 
   The port budgets of section 5 are counted from the block's mean register
-  arrival, which is now 0.29 ns later at slow and 0.08 ns later at fast: a
+  arrival, which is now 0.30 ns later at slow and 0.08 ns later at fast: a
   chip that balanced its own registers against release 1.1's arrival
   balances them again against these.
 * **Partition timing views.** The Liberty views are new, with the same arcs
@@ -544,7 +546,7 @@ What changes for the chip team:
 ``make handoff`` writes release 2.0's views into ``build/rev2/handoff/``: the
 views of section 1, and beside each of the partition's ``.insertion`` files
 a ``.latest`` file, checked to be no earlier than the mean (49 files in
-``MANIFEST.txt`` on the build of run rev2). ``make handoff RELEASE=1.1``
-writes release 1.1's views into ``build/eco1/handoff/``. The top's Liberty
-views carry a clock tree latency from ``core_clk`` of 3.377 ns slow,
-2.131 ns typical and 1.454 ns fast.
+``MANIFEST.txt`` on the build of run rev2-scan-enable-onepiece). ``make
+handoff RELEASE=1.1`` writes release 1.1's views into ``build/eco1/handoff/``.
+The top's Liberty views carry a clock tree latency from ``core_clk`` of
+3.378 ns slow, 2.139 ns typical and 1.459 ns fast.

@@ -418,3 +418,14 @@ area over the core. A dash means that the run did not measure the figure.
      - \-
      - \-
      - scan_enable.rst
+   * - rev2-scan-enable-onepiece
+     - 993a1ab
+     - bsm_carrier_rev2, bsm_top_rev2
+     - The whole ``make -j 3 signoff THREADS=10`` in one piece on a clean clone of the release commit with an empty build folder, with the top's scan-enable stage: release 1.0 rebuilt with its sums, release 2.0 built, both levels' ``--record`` and ``--release`` SIGNOFF PASS (30, 31; 31, 32 checks), every own check passing, in 3 h 13 min; final netlists and DEFs byte for byte run rev2-scan-enable's, every figure in ``runs/signoff.csv`` equal
+     - \+0.225 (top), +0.388 (partition)
+     - 0
+     - \+0.041 (top), +0.052 (partition)
+     - 0
+     - 0 on every deck
+     - 80.5% of 4990 x 1225 um (top)
+     - scan_enable.rst

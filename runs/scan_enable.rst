@@ -4,7 +4,8 @@ Scan enable and test mode: budget and tree
 
 This record covers the runs that gave ``scan_en`` and ``test_mode`` a timed
 budget at both levels of release 2.0 and rebuilt the top's scan-enable tree
-(runs scan-enable-probe, scan-enable-before and rev2-scan-enable).
+(runs scan-enable-probe, scan-enable-before, rev2-scan-enable,
+rev2-scan-enable-onepiece and old-releases-shift).
 
 What the constraints did before
 ===============================
@@ -235,6 +236,61 @@ the tree from the final database: 580 ``buf_2``, 88 ``buf_4`` (87 of the
 tree's and the pin's own), 11 ``buf_8`` and 3 ``buf_16`` over 4,728 loads,
 the pin's delay cell drawn as drive 1.
 
+The one-piece build (run rev2-scan-enable-onepiece)
+===================================================
+
+A clean clone of 993a1ab, the release commit, with an empty build folder
+ran ``make -j 3 signoff THREADS=10`` under ``/usr/bin/time -v`` from 04:47
+to 08:00 on 2026-12-24 (3 h 12 min 44 s on the 15 cores, a 13-minute CI run
+beside it for part of the time; largest process 9.19 GB; exit status 0).
+The lines that make printed are in ``runs/rev2_scan_enable_onepiece.txt``;
+the sign-off command's own last lines were:
+
+.. code-block:: text
+
+   bsm_carrier_rev2: SIGNOFF PASS bsm_carrier_rev2: 30 passed; not applicable: rebuilt, levels, faults, record
+   bsm_carrier_rev2: SIGNOFF PASS bsm_carrier_rev2: 31 passed; not applicable: rebuilt, levels, faults
+   bsm_top_rev2: SIGNOFF PASS bsm_top_rev2: 31 passed; not applicable: rebuilt, faults, record
+   bsm_top_rev2: SIGNOFF PASS bsm_top_rev2: 32 passed; not applicable: rebuilt, faults
+   signoff: release 2.0 signed off at both levels, every own check passing, both release runs passing
+
+It rebuilt release 1.0 at both levels and matched its sums (``eco1:
+bsm_carrier is release 1.0``, ``eco1: bsm_top is release 1.0``), built
+release 2.0 with the scan-enable stage, and ran every own check. Against
+run rev2-scan-enable:
+
+.. code-block:: text
+
+                                     rev2-scan-enable   rev2-scan-enable-onepiece
+   final.v, final.def (both levels)  SHA-256 as below   the same bytes
+   final.gds (both levels)           -                  every GDS record equal but the
+                                                        library's and each cell's dates
+                                                        (BGNLIB, BGNSTR)
+   runs/signoff.csv, both levels     as committed       every figure written again equal
+   top power                         212.036 mW         212.036 mW
+   top setup, hold                   +0.2253, +0.0411   +0.2253, +0.0411 ns
+   partition setup, hold             +0.3882, +0.0517   +0.3882, +0.0517 ns
+   scan_en in shift at the top       +23.844 ns         +23.844 ns (u_carrier2's pin)
+   scan_en in shift, partition       +27.159 ns         +27.159 ns
+   flat setup, hold (slow / fast)    +0.225, +0.041     +0.225 (slow), +0.041 ns (fast)
+   insertion, skew (slow / fast)     3.541 / 1.507,     3.541 / 1.507,
+                                     0.652 / 0.263 ns   0.652 / 0.263 ns
+   scaled IR, VDD / VSS              0.618% / 0.494%    0.618% / 0.494%
+   decap share, top / partition      94.2% / 90.3%      94.2% / 90.3%
+   utilization, top / partition      80.5% / 51.4%      80.5% / 51.4%
+   spare reach, top (any kind, buf)  186.6, 204.6 um    186.6, 204.6 um (2 flops beyond
+                                                        200 um of an unused buf)
+   scan shift, BIST                  21 of 21, 13 of 13 21 of 21, 13 of 13
+   hand-off views                    49 files           49 files
+
+   SHA-256 of the final views, equal in both builds:
+   bsm_top/final.v       d8b1ac8e0b752c5ad57d80dea8bbfdd11b88aa87da4bc3ee7e92cdaf6e8011d6
+   bsm_top/final.def     ed8464605324dd3881f145e537c0a9a7f9e0cec48056680da227b6caa2106942
+   bsm_carrier/final.v   27b828881853a6da1dac743187c8a513273fc4009749a839727a64586885b45f
+   bsm_carrier/final.def ade46634a14be5ef099734e6404caf3ef5bb36fcb8aa2565a4c257f2490a34ec
+
+Commits after 993a1ab change only documents and run records.
+
 The older releases (run old-releases-shift)
 ===========================================
 
@@ -279,8 +335,6 @@ without a run.
 Open
 ====
 
-- The whole ``make signoff`` has not run in one piece on a clean clone
-  since the stage was added.
 - Releases 1.0 and 1.1 miss the datasheet's ``scan_en`` timing in shift at
   the top (-36.41 ns at slow, ``signoff/pending``); release 1.2's top was not
   timed with the new shift mode, since its databases were not built.

@@ -11,9 +11,8 @@ for the LDPC decoder, with in-band configuration, memory BIST and a JTAG TAP.
 *The top level of the closing run (commit 3e420c3), drawn from its final database by `make top-overview` without fill, decap and antenna diodes: the partitions `u_carrier0` to `u_carrier3`, the five SRAMs, the band's standard cells (spare cells in blue), the TopMetal1 and TopMetal2 straps, and the clock trunk and H-tree.*
 
 Release 1.0's two levels passed their whole sign-off from one `make -j 2
-signoff THREADS=10` (today `make -j 2 signoff-1.0 THREADS=10`) on a clean
-checkout of commit 3e420c3 with an empty build folder (run
-closing, `runs/closing.rst`, 4 h 4 min): the partition and the top were
+signoff THREADS=10` on a clean checkout of commit 3e420c3 with an empty
+build folder (run closing, `runs/closing.rst`, 4 h 4 min): the partition and the top were
 rebuilt from RTL to GDS, `signoff run` gave SIGNOFF PASS on `bsm_carrier`
 (29 checks) and on `bsm_top` (30 checks, DRC and LVS with the partitions
 read as passing black boxes), and every own check passed: flat timing across
@@ -28,16 +27,16 @@ untimed; their top, kept as released, misses the `scan_en` timing that the
 integration datasheet now gives (shift setup -36.41 ns), which stands in
 `signoff/pending`, so that `make signoff-1.0` and `make signoff-1.1` now
 fail on it. Release 1.2, the power-recovery ECO, is not signed off: its
-power goals stand open in `signoff/pending` (Release 1.2 below). Release 2.0, release
+power goals stand open in `signoff/pending`, and its top, release 1.1's,
+misses the same `scan_en` timing (Release 1.2 below). Release 2.0, release
 1.1's function rebuilt in all layers with clock trees designed for power, is
 signed off at both levels with both power goals met (partition 36.866 mW,
 top 212.036 mW, 16 to 17% below release 1.1) and is the release to use
 (Release 2.0 below). Its top's scan-enable tree was rebuilt on the routed
 database, so that the change of `scan_en` within a 40 ns shift cycle is
-timed and met at both levels (Scan enable and test mode, below). **Release
-2.0 with the scan-enable stage is not signed off until the whole `make
-signoff` passes in one piece on a clean clone with an empty build folder**:
-its figures come from one build folder resumed after each fix.
+timed and met at both levels (Scan enable and test mode, below); the whole
+`make signoff` passed in one piece on a clean clone of commit 993a1ab with an
+empty build folder (run rev2-scan-enable-onepiece).
 
 ## Targets and results
 
@@ -198,55 +197,45 @@ floorplan, pins, grid, scan, spare and placement scripts; the top is release
 outline and supply taps are release 1.1's at both levels (the sign-off's
 `frozen` check against release 1.0's databases built in the same folder).
 
-**Release 2.0 was signed off at both levels, with both power goals met, by
-run rev2, and is the release to use.** Its top now carries a scan-enable
-stage after its ECO stage (Scan enable and test mode, below); with that
-stage it is not signed off until the whole `make signoff` passes in one
-piece on a clean clone with an empty build folder. The figures below are from
-run rev2-scan-enable (commit e6cd749) where the row names it, and from run
-rev2 (commit 7ac0837) where that run's figure was measured again there or
-the partition alone gives it: the partition's layout is the same in both
-(12 of its 14 sign-off figures in `runs/signoff.csv` are equal; exceptions
-and timed endpoints changed with the shift mode). Run rev2-scan-enable is one
-build folder, begun empty at aeb43ca, on which `make -j 3 signoff
-THREADS=10` was run again after each fix of the new stage and its sign-off
-configuration (295742f, 3f74639, 4d744eb, e6cd749), make redoing only what
-those changed; release 1.0's sums held on it. The whole `make signoff` has
-not run in one piece on a clean clone since the stage was added. Run rev2:
-a clean clone of 8c3f4bd with an empty build folder ran `make -j 3
-signoff THREADS=10`, which rebuilt release 1.0 at both levels and matched its
-sums, built release 2.0, and passed the partition's record and release runs;
-the top's ECO stage was then fixed (7ac0837: the SRAM inputs' slew, see
-`runs/rev2.rst`), the top rebuilt from that stage, and the remaining steps of
-`make signoff` run one by one on the same build. The whole `make -j 3 signoff
-THREADS=10` then ran in one piece on a clean clone of the release commit,
-9090dfb, with an empty build folder (run rev2-onepiece): it passed in 2 h 36
-min on this machine's 15 cores, every figure of run rev2 repeated, and both levels'
-netlists and DEFs came out byte for byte those of run rev2 (excerpt
-`runs/rev2_onepiece.txt`). `make -j 2 signoff-1.1 THREADS=10` then signed
-off release 1.1 on the same build in 1 h 18 min, every figure release 1.1's.
+**Release 2.0 is signed off at both levels, with both power goals met, and
+is the release to use.** Its top carries a scan-enable stage after its ECO
+stage (Scan enable and test mode, below). The whole `make -j 3 signoff
+THREADS=10` ran in one piece on a clean clone of commit 993a1ab with an
+empty build folder (run rev2-scan-enable-onepiece, excerpt
+`runs/rev2_scan_enable_onepiece.txt`): it rebuilt release 1.0 at both levels
+and matched its sums, built release 2.0 with the stage, gave SIGNOFF PASS in
+both levels' record and release runs, passed every own check, and ended
+"signoff: release 2.0 signed off at both levels, every own check passing,
+both release runs passing" in 3 h 13 min on this machine's 15 cores. Later
+commits change only documents and run records. The figures below are from
+that run where the row names it, and from run rev2 (commit 7ac0837, before
+the stage) where only that run measured them; the partition's layout is the
+same in both. Both levels' final netlists and DEFs are byte for byte those of
+run rev2-scan-enable, which first signed the stage off on one build folder
+resumed after each fix, and every figure of both levels in
+`runs/signoff.csv` came out the same.
 
 | Target (specification, section 12) | Limit | Release 1.1 | Release 2.0 | Run, commit |
 |---|---|---|---|---|
-| Power, partition, 256-QAM window | at most 42.251 mW (5% below 1.1) | 44.475 mW | 36.866 mW (-17.1%) | 1.1: power-baseline, c81364b (same figure on this build); 2.0: rev2, `bsm_carrier_rev2 --record`, 7ac0837 |
-| Power, top, partitions at their windowed figure | at most 240.662 mW | 253.329 mW | 212.036 mW (-16.3%; 212.049 mW before the scan-enable stage, run rev2) | rev2-scan-enable, `bsm_top_rev2 --record`, e6cd749 |
-| Clock power (sign-off's clock group) | none | partition 10.789 mW, top 20.865 mW | partition 4.061 mW, top 10.215 mW | rev2, 7ac0837; the same in rev2-scan-enable, e6cd749 |
-| Setup, every mode, slow | at least +0.10 ns | partition +0.318, top +0.160, flat +0.143 ns | partition +0.388, top +0.225, flat +0.225 ns (top and flat +0.294 before the scan-enable stage, run rev2; the worst path, `u_mbist.check_expect` to `u_mbist.fail[1]`, moved with the clock trunk's nets, which the stage routes again) | rev2-scan-enable sign-off runs and `make flat-timing RELEASE=2.0`, e6cd749 |
+| Power, partition, 256-QAM window | at most 42.251 mW (5% below 1.1) | 44.475 mW | 36.866 mW (-17.1%) | 1.1: power-baseline, c81364b; 2.0: rev2-scan-enable-onepiece, `bsm_carrier_rev2 --record`, 993a1ab (the same in rev2, 7ac0837) |
+| Power, top, partitions at their windowed figure | at most 240.662 mW | 253.329 mW | 212.036 mW (-16.3%; 212.049 mW before the scan-enable stage, run rev2) | rev2-scan-enable-onepiece, `bsm_top_rev2 --record`, 993a1ab |
+| Clock power (sign-off's clock group) | none | partition 10.789 mW, top 20.865 mW | partition 4.060 mW, top 10.215 mW | rev2-scan-enable-onepiece, 993a1ab |
+| Setup, every mode, slow | at least +0.10 ns | partition +0.318, top +0.160, flat +0.143 ns | partition +0.388, top +0.225, flat +0.225 ns (top and flat +0.294 before the scan-enable stage, run rev2; the worst path, `u_mbist.check_expect` to `u_mbist.fail[1]`, moved with the clock trunk's nets, which the stage routes again) | rev2-scan-enable-onepiece sign-off runs and `make flat-timing RELEASE=2.0`, 993a1ab |
 | Hold, every mode, both corners | at least +0.020 ns | partition +0.020, top +0.036, flat +0.020 ns | partition +0.052, top +0.041, flat +0.041 ns | the same |
-| `scan_en` into every scan flop, clock gate and partition pin, shift (10 ns outside, 40 ns) | met | not timed | top +23.844 ns (sign-off, at `u_carrier2`'s pin), TAP's flops +23.124 ns of their 40 ns bound (the stage's own timing); partition +27.159 ns; before the scan-enable stage -37.608 ns | rev2-scan-enable, e6cd749; scan-enable-before (`runs/scan_enable.rst`) |
-| Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.541 ns slow, 1.507 ns fast | `make flat-timing RELEASE=2.0`, e6cd749 |
+| `scan_en` into every scan flop, clock gate and partition pin, shift (10 ns outside, 40 ns) | met | not timed | top +23.844 ns (sign-off, at `u_carrier2`'s pin), TAP's flops +23.124 ns of their 40 ns bound (the stage's own timing); partition +27.159 ns; before the scan-enable stage -37.608 ns | rev2-scan-enable-onepiece, 993a1ab; scan-enable-before (`runs/scan_enable.rst`) |
+| Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.541 ns slow, 1.507 ns fast | `make flat-timing RELEASE=2.0`, rev2-scan-enable-onepiece, 993a1ab |
 | Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.652 ns, 0.263 ns | the same and `make group-latency-rev2` |
 | Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.985 ns after the pin, skew 0.305 ns slow, 0.113 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.057 ns by its final report and 2.111 ns on the sign-off's parasitics (`make rev2-trees`), **57 to 111 ps over**, skew 0.293 and 0.304 ns; with the top's `sg13g2_buf_16` on that port 2.007 ns, 7 ps over | rev2, 7ac0837; probe-driver (`runs/rev2.rst`) |
-| Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837; the same in rev2-scan-enable, e6cd749 |
-| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.618%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, e6cd749 |
-| Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 94.2% (95.0% before the scan-enable stage, which puts back fill rather than decap where its cells left room) | `make check-physical` with `RELEASE=1.1` and `RELEASE=2.0` on the rev2-scan-enable build, e6cd749 |
+| Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837; `electrical` passes again in rev2-scan-enable-onepiece, 993a1ab |
+| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.618%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, rev2-scan-enable-onepiece, 993a1ab |
+| Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 94.2% (95.0% before the scan-enable stage, which puts back fill rather than decap where its cells left room) | 1.1: `make check-physical RELEASE=1.1` on the rev2-scan-enable build; 2.0: `make check-physical`, rev2-scan-enable-onepiece, 993a1ab |
 | Spares: every flop within 200 um of an unused spare of each kind; share | 200 um; about 1.5% | partition 196.7 um (nand2), 1.38%; top 182.6 um to any kind, 205.0 um to a buf, **2 flops beyond 200 um of an unused buf**, 1.48% | partition 190.1 um (nand2), 1.59%; top 186.6 um to any kind, 204.6 um to a buf, **2 flops beyond 200 um of an unused buf** (the top's spares are release 1.0's, placed with its top), 1.62% | the same |
 | Partition utilization | about 54% | 54.0% | 51.4% (same outline, smaller clock cells and downsizing) | the same |
-| Scan shift, BIST, reset check | 21 chains, 13 SRAMs | pass | 21 of 21 chains (4 of 4 in the partition), 13 of 13 SRAMs (2 of 2 alone), `xcheck` passes | `make scan-shift-*`, `bist-final`, `xcheck` with `RELEASE=2.0`, e6cd749 |
-| DRC, LVS, antenna with IHP fill | clean | clean | clean at both levels (whole sign-off runs, the top with the partitions as passing black boxes) | rev2-scan-enable sign-off and release runs, e6cd749 |
-| Interface | release 1.1's | - | ports, pins, pin order and outline kept at both levels (`frozen`); the partition's LEF byte for byte release 1.1's; 328 top pins and 10 supply taps | rev2, 7ac0837; `frozen` again in rev2-scan-enable, e6cd749 |
+| Scan shift, BIST, reset check | 21 chains, 13 SRAMs | pass | 21 of 21 chains (4 of 4 in the partition), 13 of 13 SRAMs (2 of 2 alone), `xcheck` passes | `make scan-shift-*`, `bist-final`, `xcheck` with `RELEASE=2.0`, rev2-scan-enable-onepiece, 993a1ab |
+| DRC, LVS, antenna with IHP fill | clean | clean | clean at both levels (whole sign-off runs, the top with the partitions as passing black boxes) | rev2-scan-enable-onepiece sign-off and release runs, 993a1ab |
+| Interface | release 1.1's | - | ports, pins, pin order and outline kept at both levels (`frozen`); the partition's LEF byte for byte release 1.1's; 328 top pins and 10 supply taps | rev2, 7ac0837; `frozen` again in rev2-scan-enable-onepiece, 993a1ab |
 
-Both levels' sign-off (run rev2-scan-enable): `bsm_carrier_rev2` SIGNOFF
+Both levels' sign-off (run rev2-scan-enable-onepiece): `bsm_carrier_rev2` SIGNOFF
 PASS, 30 checks, and `--release` SIGNOFF PASS, 31 checks; `bsm_top_rev2`
 SIGNOFF PASS, 31 checks, and `--release` SIGNOFF PASS, 32 checks; `make -j 3
 signoff THREADS=10` ended "signoff: release 2.0 signed off at both levels,
@@ -302,7 +291,7 @@ release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 | 1.0 | Signed off at its own commit with `scan_en` untimed (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build. Its top misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing.rst`, `runs/scan_enable.rst` |
 | 1.1 | Signed off at its own commit with `scan_en` untimed (run closing-1.1, commit 1958b73); its sums held again on the rev2 build. Its top, release 1.0's, misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing_eco1.rst`, `runs/scan_enable.rst` |
 | 1.2 | Not signed off: power goals missed at both levels; its top, release 1.1's, misses the `scan_en` timing in shift as well | `runs/eco2.rst` |
-| 2.0 | Signed off at both levels with both power goals met (run rev2, commit 7ac0837); with the top's scan-enable stage and `scan_en` timed in shift, passing on one build folder resumed after each fix (run rev2-scan-enable, commit e6cd749) but not signed off until the whole `make signoff` passes in one piece on a clean clone: **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
+| 2.0 | Signed off at both levels with both power goals met, with the top's scan-enable stage and `scan_en` timed in shift, by the whole `make signoff` in one piece on a clean clone (run rev2-scan-enable-onepiece, commit 993a1ab): **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
 
 ## RTL freeze
 
