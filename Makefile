@@ -335,4 +335,4 @@ top-diode-estimate: $(bsm_top_DIR)/10_global_route.odb scripts/partition_diodes.
 ci-flow: carrier-check check-floorplan-bad early flat-timing-bad
 
 -include mk/verify.mk mk/eco1_src.mk mk/eco1.mk mk/eco2.mk mk/rev2.mk mk/masks.mk
--include mk/scan.mk mk/flat.mk mk/physical.mk mk/signoff.mk mk/bist.mk mk/handoff.mk
+-include mk/scan.mk mk/flat.mk mk/physical.mk mk/signoff.mk mk/bist.mk mk/handoff.mk mk/gds_checks.mk

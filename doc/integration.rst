@@ -170,6 +170,15 @@ VSS    3486.830, 1179.840    3526.830, 1219.840
 VSS    4488.785, 1179.840    4528.785, 1219.840
 =====  ====================  ====================
 
+The ``VDD`` collector runs from 1135.84 to 1175.84 um and the ``VSS``
+collector from 1179.84 to 1219.84 um. In release 2.0 each collector gives up
+0.5 um along the edge that faces the other, so that the two lie 5.0 um apart
+as the kit asks beside a TopMetal2 line wider than 5.0 um (TM2.bR), except
+under its own taps and TopVia2 arrays, which keep the full 40 um over
+stretches of at most 46.6 um. The taps above are unchanged. Releases 1.0 to
+1.2 draw the collectors 4.0 um apart over their whole length (README, Known
+issues).
+
 The static IR drop of the block and of the chip grid together must stay within
 2% per rail at 1.25 times full-load power. Full load is taken from measured
 figures at the typical corner: 253.3 mW for release 1.1, with each partition

@@ -66,6 +66,8 @@ $(REV2_DIR)/$(1)/$(2).odb: $(REV2_DIR)/$(1)/$(2).stamp
 	@$$(REV2_$(1)_ENV) $(OPENROAD) $(4) > $(REV2_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(REV2_DIR)/$(1)/$(2).log; exit 1; }
 endef
 $(foreach stage,$(REV2_CARRIER_STAGES),$(eval $(call rev2_stage,bsm_carrier,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+# Both levels' global routing stages put diodes at the hardened blocks' pins
+$(REV2_CARRIER)/10_global_route.stamp: flow/rev2/block_diodes.tcl
 # The partition's ECO stage extracts and scales as the top's does
 $(REV2_CARRIER)/12_eco.stamp: flow/bsm_top/corner_rc.tcl flow/bsm_top/extract.tcl flow/bsm_top/join_gaps.tcl
 $(REV2_CARRIER)/final.def $(REV2_CARRIER)/final.v $(REV2_CARRIER)/final.spef $(REV2_CARRIER)/final.sdc: $(REV2_CARRIER)/final.odb
@@ -122,8 +124,10 @@ rev2-carrier: $(REV2_CARRIER)/final.gds $(REV2_ABSTRACT)/bsm_carrier.lef
 # Top
 # ---------------------------------------------------------------------------
 # Release 1.0's placed top with its spare cells, once release 1.0's top is
-# checked against its sums, then 2.0's stages from the clock tree on, with
-# the new partition's views and its latency figures. The downsizing stage
+# checked against its sums; the two TopMetal2 collectors set 5.0 um apart
+# (TM2.bR) with their vias and taps in place (flow/rev2/top_collectors.tcl);
+# then 2.0's stages from the clock tree on, with the new partition's views
+# and its latency figures. The downsizing stage
 # runs at the partition only: on the top its first run took setup on the
 # placement estimate from +0.038 to -0.322 ns, and sizing-only repair left
 # -0.173 ns (receive-entry gate enables and the configuration CRC), so the
@@ -133,7 +137,8 @@ $(REV2_TOP)/8_spare_cells.odb: $(ECO1_DIR)/bsm_top_start.ok $(bsm_top_DIR)/8_spa
 	@cp $(bsm_top_DIR)/8_spare_cells.odb $@
 	@echo "bsm_top: release 2.0 from release 1.0's placed top"
 
-REV2_TOP_STAGES := 9_clock_tree:8_spare_cells.odb:flow/rev2/top_clock_tree.tcl \
+REV2_TOP_STAGES := 8_collectors:8_spare_cells.odb:flow/rev2/top_collectors.tcl \
+                   9_clock_tree:8_collectors.odb:flow/rev2/top_clock_tree.tcl \
                    10_global_route:9_clock_tree.odb:flow/rev2/top_global_route.tcl \
                    11_detail_route:10_global_route.odb:flow/bsm_top/detail_route.tcl \
                    12_antenna:11_detail_route.odb:flow/bsm_top/antenna.tcl \
@@ -148,6 +153,7 @@ REV2_bsm_top_EXTRA := flow/corners.tcl flow/corner_report.tcl flow/bsm_top/corne
 $(foreach stage,$(REV2_TOP_STAGES),$(eval $(call rev2_stage,bsm_top,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
 # The scan-enable stage times scan_en by the shift mode's constraints, and
 # the final stage sources release 1.0's script.
+$(REV2_TOP)/10_global_route.stamp: flow/rev2/block_diodes.tcl
 $(REV2_TOP)/12_scan_enable.stamp: constraints/bsm_top/shift.sdc
 $(REV2_TOP)/final.stamp: flow/bsm_top/final.tcl
 $(REV2_TOP)/final.def $(REV2_TOP)/final.v $(REV2_TOP)/final.spef $(REV2_TOP)/final.sdc: $(REV2_TOP)/final.odb

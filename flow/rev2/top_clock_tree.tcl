@@ -11,7 +11,7 @@
 # a time until the measured arrival reaches its aim; and setup repair keeps
 # REV2_SETUP_MARGIN.
 source flow/corners.tcl
-read_db $build_dir/8_spare_cells.odb
+read_db $build_dir/8_collectors.odb
 source flow/settings.tcl
 source flow/bsm_top/corner_rc.tcl
 source flow/constraints.tcl

@@ -30,56 +30,14 @@ set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 
 # ---------------------------------------------------------------------------
-# Partition edges
+# Hardened blocks' pins
 # ---------------------------------------------------------------------------
-# The partition's abstract carries no antenna values, so a top wire into one
-# of its inputs, or from one of its outputs to a gate, can break the rule in
-# the GDS while check_antennas passes. A diode goes beside each such pin
-# that has rows within 60 um; the sample inputs run only a few microns in
-# from the north edge and get none.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set rows  [$block getRows]
-set added 0
-foreach partition [$block getInsts] {
-    if {![[$partition getMaster] isBlock] || [[$partition getMaster] getName] ne "bsm_carrier"} continue
-    foreach pin [$partition getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set targets {}
-        if {[$pin isInputSignal]} {
-            lappend targets [$pin getBBox]
-        } else {
-            foreach sink [$net getITerms] {
-                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-                    lappend targets [[$sink getInst] getBBox]
-                }
-            }
-        }
-        foreach target $targets {
-            set x [expr {([$target xMin] + [$target xMax]) / 2}]
-            set y [expr {([$target yMin] + [$target yMax]) / 2}]
-            set nearest ""
-            foreach row $rows {
-                set box [$row getBBox]
-                if {$x < [$box xMin] || $x > [$box xMax]} continue
-                set distance [expr {abs($y - [$box yMin])}]
-                if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-                    set nearest [list $distance [$box yMin]]
-                }
-            }
-            if {$nearest eq "" || [lindex $nearest 0] > 60 * $dbu} continue
-            set inst [odb::dbInst_create $block $diode partition_diode_$added]
-            [$inst findITerm A] connect $net
-            $inst setLocation $x [lindex $nearest 1]
-            $inst setPlacementStatus PLACED
-            incr added
-        }
-    }
-}
+# A diode beside each input of a hardened block (the partitions and the
+# SRAMs) and beside each gate that one of its outputs drives, within 60 um
+# of the pin or gate (flow/rev2/block_diodes.tcl).
+source flow/rev2/block_diodes.tcl
+set added [place_block_diodes 60.0 {bsm_carrier partition_diode RM_IHPSG13_* sram_diode}]
 if {$added} {
-    puts "global_route: $added diodes at the partitions' pins"
     global_connect
     detailed_placement
     check_placement -verbose
