@@ -53,7 +53,8 @@ REV2_CARRIER_STAGES := 2_floorplan:1_synth.v:flow/rev2/floorplan.tcl \
                        11_detail_route:10_global_route.odb:flow/detail_route.tcl \
                        12_antenna:11_detail_route.odb:flow/antenna.tcl \
                        12_eco:12_antenna.odb:flow/rev2/eco.tcl \
-                       final:12_eco.odb:flow/rev2/final.tcl
+                       12_antenna_margin:12_eco.odb:flow/rev2/antenna_margin.tcl \
+                       final:12_antenna_margin.odb:flow/rev2/final.tcl
 
 REV2_bsm_carrier_EXTRA := flow/corners.tcl flow/corner_report.tcl
 

@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
 # final.tcl : release 2.0 metal fill, final views and extracted timing;
-# release 1.0's final stage (flow/final.tcl) on the partition's ECO database
+# release 1.0's final stage (flow/final.tcl) on the partition's database
+# after its ECO and antenna margin stages
 # ---------------------------------------------------------------------------
 source flow/corners.tcl
-read_db $build_dir/12_eco.odb
+read_db $build_dir/12_antenna_margin.odb
 source flow/settings.tcl
 
 set block   [ord::get_db_block]
