@@ -142,7 +142,7 @@ REV2_TOP_STAGES := 8_collectors:8_spare_cells.odb:flow/rev2/top_collectors.tcl \
                    9_clock_tree:8_collectors.odb:flow/rev2/top_clock_tree.tcl \
                    10_global_route:9_clock_tree.odb:flow/rev2/top_global_route.tcl \
                    11_detail_route:10_global_route.odb:flow/bsm_top/detail_route.tcl \
-                   12_antenna:11_detail_route.odb:flow/bsm_top/antenna.tcl \
+                   12_antenna:11_detail_route.odb:flow/rev2/top_antenna.tcl \
                    12_eco:12_antenna.odb:flow/rev2/top_eco.tcl \
                    12_scan_enable:12_eco.odb:flow/rev2/top_scan_enable.tcl \
                    final:12_scan_enable.odb:flow/rev2/top_final.tcl
@@ -155,6 +155,7 @@ $(foreach stage,$(REV2_TOP_STAGES),$(eval $(call rev2_stage,bsm_top,$(word 1,$(s
 # The scan-enable stage times scan_en by the shift mode's constraints, and
 # the final stage sources release 1.0's script.
 $(REV2_TOP)/10_global_route.stamp: flow/rev2/block_diodes.tcl
+$(REV2_TOP)/12_antenna.stamp: flow/rev2/antenna_diodes.tcl
 $(REV2_TOP)/12_scan_enable.stamp: constraints/bsm_top/shift.sdc
 $(REV2_TOP)/final.stamp: flow/bsm_top/final.tcl
 $(REV2_TOP)/final.def $(REV2_TOP)/final.v $(REV2_TOP)/final.spef $(REV2_TOP)/final.sdc: $(REV2_TOP)/final.odb
