@@ -4,13 +4,14 @@
 # Release 2.0 is an all-layer respin in its own folder. The partition is
 # built from the synthesis of release 1.1's RTL with release 1.0's
 # floorplan (at release 1.0's outline), pin, scan, grid, placement and
-# spare-cell scripts, then 2.0's
-# own clock tree, downsizing and global routing stages (flow/rev2/), and
-# release 1.0's detailed routing, antenna, final and GDS steps. The top is
-# release 1.0's placed top (its RTL and netlist are release 1.0's), copied
-# once release 1.0's sums hold, and redone from its clock tree on with the
-# new partition's views. The scripts of releases 1.0 and 1.1 are not
-# changed, so their builds keep their sums.
+# spare-cell scripts, then 2.0's own clock tree, downsizing and global
+# routing stages (flow/rev2/), release 1.0's detailed routing and antenna
+# steps, 2.0's ECO and antenna margin stages, and 2.0's final stage with
+# release 1.0's GDS step. The top is release 1.0's placed top (its RTL and
+# netlist are release 1.0's), copied once release 1.0's sums hold, its
+# TopMetal2 collectors set apart, and redone from its clock tree on with the
+# new partition's views, with 2.0's own antenna stage. The scripts of
+# releases 1.0 and 1.1 are not changed, so their builds keep their sums.
 REV2_DIR     := $(BUILD)/rev2
 REV2_CARRIER := $(REV2_DIR)/bsm_carrier
 REV2_TOP     := $(REV2_DIR)/bsm_top

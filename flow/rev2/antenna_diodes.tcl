@@ -54,15 +54,16 @@ proc find_pin {pin} {
 }
 
 # A diode on the pin's net, in the nearest gap of its width in the rows
-# within rows_reach rows and 15 um of the pin, once the fill and decap there
-# are taken out (counted in ::freed), in the row's orientation and on its
-# sites. Returns its distance from the pin in microns.
-proc place_diode {iterm name rows_reach} {
+# within rows_reach rows and reach_um (15 um by default) of the pin, once
+# the fill and decap there are taken out (counted in ::freed), in the row's
+# orientation and on its sites. Returns its distance from the pin in
+# microns.
+proc place_diode {iterm name rows_reach {reach_um 15.0}} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set diode  [[ord::get_db] findMaster sg13g2_antennanp]
     set width  [$diode getWidth]
-    set reach_x [expr {round(15.0 * $dbu)}]
+    set reach_x [expr {round($reach_um * $dbu)}]
     set pin    [$iterm getBBox]
     set px     [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set py     [expr {([$pin yMin] + [$pin yMax]) / 2}]
@@ -115,7 +116,7 @@ proc place_diode {iterm name rows_reach} {
         }
     }
     if {$best eq ""} {
-        error "antenna_margin: no room for a diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "antenna_diodes: no room for a diode beside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     set inst [odb::dbInst_create $block $diode $name]
     [$inst findITerm A] connect [$iterm getNet]

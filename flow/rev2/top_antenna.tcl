@@ -9,7 +9,9 @@
 # 15% of, a ratio that it must meet gets a diode of its own in the nearest
 # gap of the rows within two rows and 15 um of it (four rows for an SRAM's
 # pins, which lie behind a 10 um keep-out), once the fill and decap there
-# are taken out (flow/rev2/antenna_diodes.tcl). The 15% are the partition's
+# are taken out (flow/rev2/antenna_diodes.tcl); where the rows there are
+# full (a flop of the output stage's dense rows), within twice and then four
+# times the rows and 30 and then 60 um. The 15% are the partition's
 # antenna margin stage's: check_antennas' areas differ a little from the
 # GDS's. The rest of the room gets plain fill, since decap placed after
 # routing breaks Metal1 spacing (M1.b); an incremental global route gives
@@ -51,7 +53,15 @@ if {[dict size $near]} {
     dict for {pin rows} $near {
         set iterm [find_pin $pin]
         set rows_reach [expr {[[[$iterm getInst] getMaster] isBlock] ? 4 : 2}]
-        set distance [place_diode $iterm antenna_diode_$index $rows_reach]
+        set distance ""
+        foreach {rows_wide reach_um} [list $rows_reach 15.0 [expr {2 * $rows_reach}] 30.0 [expr {4 * $rows_reach}] 60.0] {
+            if {![catch {place_diode $iterm antenna_diode_$index $rows_wide $reach_um} distance]} break
+            puts "top_antenna: $distance within $rows_wide rows and $reach_um um"
+            set distance ""
+        }
+        if {$distance eq ""} {
+            error "top_antenna: no room for a diode within [expr {4 * $rows_reach}] rows and 60 um of $pin"
+        }
         puts [format "top_antenna: antenna_diode_%d on %s, %.2f um from %s" $index [[$iterm getNet] getName] $distance $pin]
         incr index
     }
