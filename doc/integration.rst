@@ -171,13 +171,15 @@ VSS    4488.785, 1179.840    4528.785, 1219.840
 =====  ====================  ====================
 
 The ``VDD`` collector runs from 1135.84 to 1175.84 um and the ``VSS``
-collector from 1179.84 to 1219.84 um. In release 2.0 each collector gives up
-0.5 um along the edge that faces the other, so that the two lie 5.0 um apart
-as the kit asks beside a TopMetal2 line wider than 5.0 um (TM2.bR), except
-under its own taps and TopVia2 arrays, which keep the full 40 um over
-stretches of at most 46.6 um. The taps above are unchanged. Releases 1.0 to
-1.2 draw the collectors 4.0 um apart over their whole length (README, Known
-issues).
+collector from 1179.84 to 1219.84 um, 4.0 um apart over their whole length
+in releases 1.0 to 1.2 and in release 2.0 as signed off at commit 993a1ab,
+where the kit asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a
+run of more than 50 um (TM2.bR; README, Known issues). In release 2.0's
+changed layout (run rev2-antenna, whose top is not yet signed off) each
+collector gives up 0.5 um along the edge that faces the other, so that the
+two lie 5.0 um apart, except under its own taps and TopVia2 arrays, which
+keep the full 40 um over stretches of at most 46.635 um. The taps above are
+the same in every release.
 
 The static IR drop of the block and of the chip grid together must stay within
 2% per rail at 1.25 times full-load power. Full load is taken from measured

@@ -42,19 +42,19 @@ bsm_carrier_eco2,synth_cells,27118
 bsm_carrier_eco2,timed_endpoints,19274
 bsm_carrier_eco2,wire_length_um,1.14261e+06
 bsm_carrier_rev2,bench_cycles,6920
-bsm_carrier_rev2,cell_area_um2,344348
+bsm_carrier_rev2,cell_area_um2,347385
 bsm_carrier_rev2,core_area_um2,944940
 bsm_carrier_rev2,die_area_um2,978470
-bsm_carrier_rev2,excepted_endpoints,6028
+bsm_carrier_rev2,excepted_endpoints,6032
 bsm_carrier_rev2,exceptions,15
-bsm_carrier_rev2,hold_slack_ns,0.051654
+bsm_carrier_rev2,hold_slack_ns,0.050981
 bsm_carrier_rev2,max_delays_ns,5
 bsm_carrier_rev2,period_ns,7.518
-bsm_carrier_rev2,power_mw,36.8659
-bsm_carrier_rev2,setup_slack_ns,0.388249
+bsm_carrier_rev2,power_mw,36.8801
+bsm_carrier_rev2,setup_slack_ns,0.254963
 bsm_carrier_rev2,synth_cells,27118
-bsm_carrier_rev2,timed_endpoints,20790
-bsm_carrier_rev2,wire_length_um,1.12661e+06
+bsm_carrier_rev2,timed_endpoints,20792
+bsm_carrier_rev2,wire_length_um,1.1293e+06
 bsm_top,bench_cycles,4313
 bsm_top,bench_llrs_per_cycle,32
 bsm_top,cell_area_um2,569433

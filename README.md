@@ -36,7 +36,13 @@ top 212.036 mW, 16 to 17% below release 1.1) and is the release to use
 database, so that the change of `scan_en` within a 40 ns shift cycle is
 timed and met at both levels (Scan enable and test mode, below); the whole
 `make signoff` passed in one piece on a clean clone of commit 993a1ab with an
-empty build folder (run rev2-scan-enable-onepiece).
+empty build folder (run rev2-scan-enable-onepiece). That layout has two
+faults of the kit's rules on its GDS that the sign-off command does not
+show: one partition net over its antenna ratio when a driver counts only
+from the metal that joins it, and the top's TopMetal2 collectors 4.0 um
+apart (TM2.bR). The layout has been changed against both (run rev2-antenna):
+the changed partition is signed off again, and the changed top is not yet
+signed off (Release 2.0 and Known issues, below).
 
 ## Targets and results
 
@@ -65,7 +71,7 @@ records are in `runs/`.
 | Spare cells within 200 um of every flop, about 1.5% | 200 um, 1.5% | partition 166.7 um, 1.49%; top 181.9 um, 1.48% (`make check-physical`) | closing, 3e420c3 |
 | Decap in half of the free row area | 50% | partition 90.4%, top 94.3% | closing, 3e420c3 |
 | Scan shift through every chain | all chains | partition 4 of 4, top 21 of 21 (`make scan-shift-*`) | closing, 3e420c3 |
-| DRC, LVS, antenna with IHP fill | clean | partition DRC (density at the top), LVS and antenna clean; top DRC clean on every deck with the partitions as passing black boxes, LVS and antenna clean (whole sign-off runs) | closing, 3e420c3 |
+| DRC, LVS, antenna with IHP fill | clean | partition DRC (density at the top), LVS and antenna clean; top DRC clean on every deck with the partitions as passing black boxes, LVS and antenna clean (whole sign-off runs); the top's TopMetal2 collectors 4.0 um apart (TM2.bR), which the sign-off's deck does not find (Known issues) | closing, 3e420c3 |
 | Memory BIST on the final netlists | all 13 SRAMs pass | 13 of 13 at the top through the TAP (done 2,814 cycles after the request), 2 of 2 in the partition alone (2,567 cycles), from random and all-ones starts (`make bist-final`) | closing, 3e420c3 |
 | Constraints of every mode (`signoff --early`) | pass | both levels pass | `make ci-flow`, fae3c81 |
 
@@ -197,8 +203,24 @@ floorplan, pins, grid, scan, spare and placement scripts; the top is release
 outline and supply taps are release 1.1's at both levels (the sign-off's
 `frozen` check against release 1.0's databases built in the same folder).
 
-**Release 2.0 is signed off at both levels, with both power goals met, and
-is the release to use.** Its top carries a scan-enable stage after its ECO
+**Release 2.0's layout changed after its sign-off, against two faults
+that the sign-off command does not show on the GDS, and its changed partition is signed off again; its changed top is not signed off.**** The
+partition gets a diode beside every SRAM input and every gate that an SRAM
+output drives, and an antenna margin stage that gives each pin within 15% of
+a ratio a diode of its own; the top gets diodes at every pin of its SRAMs
+and partitions, its own antenna stage, and its two TopMetal2 collectors set
+5.0 um apart (run rev2-antenna, `runs/rev2_antenna.rst`; Known issues,
+below). The changed partition passed `signoff run --record` (SIGNOFF PASS, 30
+checks; 36.880 mW, setup +0.255 ns, hold +0.051 ns) and the strict antenna
+deck on its GDS (`make antenna-strict`: 0 items, where the first GDS of the
+SRAM diodes still had one net at 200.28 on Metal3). The changed top was
+still in its flow when this work was landed: its sign-off, the partition's
+`--release` run and the own checks on the changed build were not finished,
+so the figures in the table below are those of the layout before the
+changes (run rev2-scan-enable-onepiece), which has the two faults.
+
+The layout before these changes was signed off at both levels with both
+power goals met. Its top carries a scan-enable stage after its ECO
 stage (Scan enable and test mode, below). The whole `make -j 3 signoff
 THREADS=10` ran in one piece on a clean clone of commit 993a1ab with an
 empty build folder (run rev2-scan-enable-onepiece, excerpt
@@ -291,7 +313,21 @@ release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 | 1.0 | Signed off at its own commit with `scan_en` untimed (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build. Its top misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing.rst`, `runs/scan_enable.rst` |
 | 1.1 | Signed off at its own commit with `scan_en` untimed (run closing-1.1, commit 1958b73); its sums held again on the rev2 build. Its top, release 1.0's, misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing_eco1.rst`, `runs/scan_enable.rst` |
 | 1.2 | Not signed off: power goals missed at both levels; its top, release 1.1's, misses the `scan_en` timing in shift as well | `runs/eco2.rst` |
-| 2.0 | Signed off at both levels with both power goals met, with the top's scan-enable stage and `scan_en` timed in shift, by the whole `make signoff` in one piece on a clean clone (run rev2-scan-enable-onepiece, commit 993a1ab): **the release to use** | `runs/rev2.rst`, `runs/scan_enable.rst` |
+| 2.0 | Signed off at both levels with both power goals met, with the top's scan-enable stage and `scan_en` timed in shift, by the whole `make signoff` in one piece on a clean clone (run rev2-scan-enable-onepiece, commit 993a1ab); that layout has an antenna fault in the partition and TM2.bR at the top on its GDS. Changed against both in run rev2-antenna: the partition signed off again, the top not yet | `runs/rev2.rst`, `runs/scan_enable.rst`, `runs/rev2_antenna.rst` |
+
+## Known issues
+
+Faults of the kit's rules found on the GDS that the sign-off command does
+not show, by the names they have in the sign-off, with their figures.
+Releases 1.0 to 1.2 are kept as released.
+
+| Item | Release | Figure | State |
+|---|---|---|---|
+| Antenna ratio of `bsm_carrier_rev2` on the GDS, a driver or diode counted only from the metal that joins it, with the SRAMs' own metal and gates | 2.0 as signed off at 993a1ab | `u_fifo.u_sram0.u_macro/A_ADDR[7]` (net `net4958`): 235 on Metal4, against 200 | changed layout of run rev2-antenna: 0 items (`make antenna-strict`), partition signed off again |
+| `bsm_top_rev2:drc:rule/TM2.bR` at (2505.76, 1177.84) | 2.0 as signed off at 993a1ab | the two TopMetal2 collectors 4.0 um apart from 28.08 to 4983.44 um | changed layout of run rev2-antenna: 5.0 um apart (`flow/rev2/top_collectors.tcl`); the changed top is not yet signed off |
+| `bsm_top:drc:rule/TM2.bR`, `bsm_top_eco1:drc:rule/TM2.bR`, `bsm_top_eco2:drc:rule/TM2.bR` | 1.0, 1.1, 1.2 (one top) | the two TopMetal2 supply collectors 4.0 um apart from 28.08 to 4983.44 um, against 5.0 um beside a line wider than 5.0 um over more than 50 um | open: release 1.0's grid draws them so (`flow/bsm_top/grid.tcl`); release 2.0 sets them 5.0 um apart (`make tm2-space`) |
+| Antenna ratio on the GDS with a driver or diode counted only from the metal that joins it (`make antenna-strict`) | 1.0, 1.1, 1.2 | not measured | open: their partitions place no diode at the SRAMs' pins |
+| The same, top level with its partitions (`make antenna-strict-top`) | 2.0 | not measured; after detailed routing check_antennas put 14 top pins within 15% of a ratio, among them `place12047/A` (net `net7189`) at 199.48 of 200 on Metal3, where a partition pin at 199.53 measured 200.28 on the GDS | open: the deck was run on the partition's GDS alone, and the top's antenna stage serves only the pins over a ratio (`flow/rev2/top_antenna.tcl`, `runs/rev2_antenna.rst`) |
 
 ## RTL freeze
 
@@ -314,7 +350,7 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make carrier-route`, `make carrier-gds`, `make carrier-picture` | Spare cells, clock tree, routing, antenna repair, fill and GDS of the partition, and its picture |
 | `make carrier-abstract` | LEF and Liberty views of the routed partition (or of the placed one with `CARRIER_ABSTRACT=7_detail_place`), one corner per session, with the partition's mean clock insertion beside each |
 | `make top-route`, `make top-gds`, `make top-picture` | The same stages for the top, on the routed partition's abstract (`top-spares`, `top-cts`, `top-grt`, `top-antenna`, `top-eco`, `top-final` for one stage); `top-eco` repairs the routed top on its extracted timing at the sign-off's capacitance scale, routes the changed and open nets again, joins the router's gaps and `top-gds` draws the collectors' slits into the GDS |
-| `make -j 3 signoff THREADS=10` | Release 2.0 (`-j 3` lets the 2.0 top's flow run beside the partition's sign-off runs and release 1.0's top): release 1.0 rebuilt to GDS and checked against its sums, ECO 1's synthesis of the 1.1 RTL, release 2.0 in `build/rev2/` (`make rev2`), `signoff run --record` on `bsm_carrier_rev2` and its `--release` run, then `signoff run --record` on `bsm_top_rev2` (at `SIGNOFF_JOBS` cores, 6 by default) and its `--release` run, and every own check below on the 2.0 build with the tree reports, the tree pictures, the mask comparison and the latency table against release 1.1 (which needs release 1.1's baseline runs); fails at the end unless every step passed |
+| `make -j 3 signoff THREADS=10` | Release 2.0 (`-j 3` lets the 2.0 top's flow run beside the partition's sign-off runs and release 1.0's top): release 1.0 rebuilt to GDS and checked against its sums, ECO 1's synthesis of the 1.1 RTL, release 2.0 in `build/rev2/` (`make rev2`), `signoff run --record` on `bsm_carrier_rev2` and its `--release` run, then `signoff run --record` on `bsm_top_rev2` (at `SIGNOFF_JOBS` cores, 6 by default) and its `--release` run, and every own check below on the 2.0 build with the tree reports, the tree pictures, the mask comparison, the strict antenna check of the partition's GDS, the TopMetal2 spacing check of the top's GDS and the latency table against release 1.1 (which needs release 1.1's baseline runs); fails at the end unless every step passed |
 | `make -j 2 signoff-1.2 THREADS=10`, `make -j 2 signoff-1.1 THREADS=10`, `make -j 2 signoff-1.0 THREADS=10` | The same for releases 1.2, 1.1 and 1.0 on their own configurations; each now fails, since its top misses the `scan_en` timing of the shift mode (`signoff/pending`), and 1.2 also on its open power goals |
 | `make rev2`, `make rev2-carrier`, `make rev2-top`, `make rev2-trees`, `make rev2-pictures`, `make masks-rev2`, `make group-latency-rev2`, `make group-latency-rev2-bad` | Release 2.0's build (`flow/rev2/`, `mk/rev2.mk`) of the partition and of the top; each level's clock tree at the clock-tree stage against release 1.0's and routed against release 1.1's (`flow/rev2/tree_report.tcl`); the pictures of the new trees; the masks that differ from release 1.1; every top sink's latency at slow and fast against release 1.1 by group (`scripts/rev2_latency.py`), and that check shown failing on a late register and on a missing sink |
 | `make power-baseline`, `make power-baseline-1.0`, `make power-breakdown` | Release 1.1's power with the partition over its 256-QAM window and the top counting it so, with the sign-off's parasitics (the ECO's inputs); release 1.0 the same way; the breakdown by unit, cell, drive and clock network (`scripts/power_breakdown.py`) |
@@ -327,6 +363,8 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
 | `make bist-final`, `make bist-final-bad` | Memory BIST simulated on the final netlists: the top's five SRAMs and the partitions' eight started through the TAP, and the partition's two alone; and the check shown failing on netlists with one SRAM's BIST enable tied low |
 | `make handoff`, `make handoff-bad` | Hand-off views for chip integration of the release to use: `build/rev2/handoff/` (release 2.0; `RELEASE=1.1` for `build/eco1/handoff/`, `RELEASE=1.2` for `build/eco2/handoff/`, `RELEASE=1.0` for `build/handoff/`) (GDS, netlists, partition abstract with mean insertion and, for 2.0, latest register latency, top abstract, SPEF per corner, SDC per mode, pin and tap tables, spare-cell map, manifest); and each view's check shown failing on a spoiled input |
+| `make antenna-strict`, `make antenna-strict-top`, `make antenna-strict-bad` | The kit's antenna deck with a driver or diode counted only from the metal that joins it, on the partition's GDS with the metal and gates inside its SRAMs (`scripts/antenna_strict.py`, about 15 minutes), or on the whole top GDS (outside `make signoff`); and the check shown failing on a gate under a 144 um2 Metal2 plate and passing with a diode on it (`tests/cases/antenna_bad`) |
+| `make tm2-space`, `make tm2-space-bad` | TopMetal2 space beside a line wider than 5.0 um over more than 50 um (TM2.bR) on the top's GDS (`scripts/tm2_wide_space.py`), which the kit's deck does not find on two 40 um lines 4.0 um apart; and the check shown failing on such lines and passing at 5.0 um (`tests/cases/tm2_bad`) |
 | `make top-overview` | The overview picture of the routed top, without fill and decap |
 | `make check-floorplan-bad-top`, `make top-diode-estimate` | The floorplan check shown failing on a spoiled placed top (outside CI); the antenna estimate of the nets at the partitions' pins from the top's global route |
 | `make xcheck`, `make xcheck-bad` | Four-state Icarus simulation of both levels' RTL in which no control output may be unknown after reset, and the same check shown failing on a patched copy |
