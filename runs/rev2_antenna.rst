@@ -59,9 +59,10 @@ that separation finds nothing, in deep and in flat mode (tried on
 ``scripts/tm2_wide_space.py`` measures the rule as written: every pair of
 TopMetal2 edges less than 5.0 um apart with a projection of more than 50 um,
 one of which bounds a part wider than 5.0 um. It fails once on the two lines
-4.0 um apart and passes at 5.0 um (``make tm2-space-bad``). On release 1.0's
-grid database of this build it finds the one pair of the finding, from 28.08
-to 4983.44 um (the same measure on the database's TopMetal2 shapes).
+4.0 um apart and passes at 5.0 um (``make tm2-space-bad``). The same
+measure, in a probe on the TopMetal2 shapes of release 1.0's grid database of
+this build, finds the one pair of the finding, from 28.08 to 4983.44 um
+(Changes, below).
 
 Changes
 =======
@@ -111,6 +112,12 @@ Changes
   2.5 um are joined (no notch under TM2.b's 2.0 um), and the stage fails if
   one runs 49 um or more. In this build: 149 full-width stretches along the
   ``VDD`` collector and 153 along ``VSS``, the longest 46.635 um.
+* A probe of the same measure as ``scripts/tm2_wide_space.py`` on the
+  TopMetal2 shapes (wires and vias) of release 1.0's grid database of this
+  build found the one pair from 28.08 to 4983.44 um before the collectors
+  stage's script and none after it, with no TopMetal2 width under 2.0 um nor
+  space or notch under 2.0 um in either (the probe read the database, not a
+  GDS, and is not kept).
 * ``make signoff`` runs ``antenna-strict`` (the partition's GDS), ``tm2-space``
   (the top's GDS) and both bad cases among the own checks.
 
@@ -158,7 +165,7 @@ Top (``bsm_top_rev2``)
                      over a ratio in the second; the router ended with 0 violations
 
 The top's ECO stage found one more net over its ratio after its own route
-and was repairing it when this work was landed; the scan-enable and final
+and was repairing it when these records were written; the scan-enable and final
 stages, the GDS, the top's sign-off and the own checks on the changed build
 had not run. The check of TM2.bR on the changed top's GDS (``make
 tm2-space``) has therefore not been run either.

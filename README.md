@@ -204,7 +204,8 @@ outline and supply taps are release 1.1's at both levels (the sign-off's
 `frozen` check against release 1.0's databases built in the same folder).
 
 **Release 2.0's layout changed after its sign-off, against two faults
-that the sign-off command does not show on the GDS, and its changed partition is signed off again; its changed top is not signed off.**** The
+that the sign-off command does not show on the GDS: its changed partition
+is signed off again, and its changed top is not signed off.** The
 partition gets a diode beside every SRAM input and every gate that an SRAM
 output drives, and an antenna margin stage that gives each pin within 15% of
 a ratio a diode of its own; the top gets diodes at every pin of its SRAMs
@@ -214,7 +215,7 @@ below). The changed partition passed `signoff run --record` (SIGNOFF PASS, 30
 checks; 36.880 mW, setup +0.255 ns, hold +0.051 ns) and the strict antenna
 deck on its GDS (`make antenna-strict`: 0 items, where the first GDS of the
 SRAM diodes still had one net at 200.28 on Metal3). The changed top was
-still in its flow when this work was landed: its sign-off, the partition's
+still in its flow when these records were written: its sign-off, the partition's
 `--release` run and the own checks on the changed build were not finished,
 so the figures in the table below are those of the layout before the
 changes (run rev2-scan-enable-onepiece), which has the two faults.
