@@ -144,6 +144,7 @@ Partition (``bsm_carrier_rev2``)
        before the margin stage:     1 net over (u_dsp.u_equalizer/_16967_ A1, 200.28 on Metal3 and above)
        after it (the final GDS):    0 items PASS, 31 rules (14 minutes at 4 threads, 1.7 GB)
    signoff run --record          SIGNOFF PASS, 30 checks, at 9da9387 and again at c95bcdf
+   signoff run --release         SIGNOFF PASS, 31 checks, at c95bcdf
        power 36.880 mW (36.866 before), setup +0.255 ns (+0.388 before),
        hold +0.051 ns (+0.052 before), 20,792 timed endpoints
    final report                  utilization 51.8%, decap 89.5% of the free rows,
@@ -165,8 +166,9 @@ Top (``bsm_top_rev2``)
                      over a ratio in the second; the router ended with 0 violations
 
 The top's ECO stage found one more net over its ratio after its own route
-and was repairing it when these records were written; the scan-enable and final
-stages, the GDS, the top's sign-off and the own checks on the changed build
+and ended with none after its repair round (0 nets without wire, 0 open).
+The scan-enable stage was running when these records were written; the final
+stage, the GDS, the top's sign-off and the own checks on the changed build
 had not run. The check of TM2.bR on the changed top's GDS (``make
 tm2-space``) has therefore not been run either.
 

@@ -212,11 +212,12 @@ a ratio a diode of its own; the top gets diodes at every pin of its SRAMs
 and partitions, its own antenna stage, and its two TopMetal2 collectors set
 5.0 um apart (run rev2-antenna, `runs/rev2_antenna.rst`; Known issues,
 below). The changed partition passed `signoff run --record` (SIGNOFF PASS, 30
-checks; 36.880 mW, setup +0.255 ns, hold +0.051 ns) and the strict antenna
+checks; 36.880 mW, setup +0.255 ns, hold +0.051 ns), its `--release` run
+(SIGNOFF PASS, 31 checks) and the strict antenna
 deck on its GDS (`make antenna-strict`: 0 items, where the first GDS of the
 SRAM diodes still had one net at 200.28 on Metal3). The changed top was
-still in its flow when these records were written: its sign-off, the partition's
-`--release` run and the own checks on the changed build were not finished,
+still in its flow when these records were written: its sign-off and the own
+checks on the changed build were not run,
 so the figures in the table below are those of the layout before the
 changes (run rev2-scan-enable-onepiece), which has the two faults.
 
