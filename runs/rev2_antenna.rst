@@ -172,6 +172,15 @@ stage, the GDS, the top's sign-off and the own checks on the changed build
 had not run. The check of TM2.bR on the changed top's GDS (``make
 tm2-space``) has therefore not been run either.
 
+Release 1.0's top GDS, streamed on this build (``make tm2-space
+RELEASE=1.0``), fails the TopMetal2 check on the pair of the finding:
+
+.. code-block:: text
+
+   tm2_wide_space: TM2.bR at (2505.76, 1177.84), 4.000 um apart over 4955.36 um
+   tm2_wide_space: build/bsm_top/final.gds (bsm_top), 42 TopMetal2 polygons, 1 pairs closer
+       than 5.0 um beside a line wider than 5.0 um over more than 50.0 um FAIL
+
 Bad cases (``make antenna-strict-bad tm2-space-bad``):
 
 .. code-block:: text
