@@ -432,7 +432,7 @@ area over the core. A dash means that the run did not measure the figure.
    * - rev2-antenna
      - c95bcdf
      - bsm_carrier_rev2, bsm_top_rev2
-     - Release 2.0 changed against two faults found on the GDS (an antenna ratio of 235 on Metal4 at an SRAM pin of the partition with a driver counted only from the metal that joins it; TM2.bR at the top): diodes at every hardened block's pins at both levels, the partition's antenna margin stage, the top's own antenna stage, the collectors 5.0 um apart; one build folder begun empty, make resumed after each fix: partition ``--record`` SIGNOFF PASS (30 checks) and ``--release`` (31), strict antenna deck 0 items on its GDS; the top's flow and sign-off not finished when these records were written
+     - Release 2.0 changed against two faults found on the GDS (an antenna ratio of 235 on Metal4 at an SRAM pin of the partition with a driver counted only from the metal that joins it; TM2.bR at the top): diodes at every hardened block's pins at both levels, the partition's antenna margin stage, the top's own antenna stage, the collectors 5.0 um apart; one build folder begun empty, make resumed after each fix: partition ``--record`` SIGNOFF PASS (30 checks) and ``--release`` (31), strict antenna deck 0 items on its GDS; the top built to GDS, ``make tm2-space`` 0 pairs on it (release 1.0's top: the one pair of the finding), its sign-off not ended when these records were written
      - \+0.255 (partition)
      - 0
      - \+0.051 (partition)

@@ -167,10 +167,27 @@ Top (``bsm_top_rev2``)
 
 The top's ECO stage found one more net over its ratio after its own route
 and ended with none after its repair round (0 nets without wire, 0 open).
-The scan-enable stage was running when these records were written; the final
-stage, the GDS, the top's sign-off and the own checks on the changed build
-had not run. The check of TM2.bR on the changed top's GDS (``make
-tm2-space``) has therefore not been run either.
+Then:
+
+.. code-block:: text
+
+   12_scan_enable    the scan_en tree rebuilt and routed again (router 0 violations);
+                     shift setup from scan_en +23.051 ns into the TAP's flops and
+                     +24.102 ns at u_carrier0's pin (slow), hold +0.413 ns (fast),
+                     on the stage's own extraction
+   final report      utilization 80.6%, decap 93.4% of the free rows, 0 router markers,
+                     0 antenna violations; slow setup +0.184 ns, hold +0.129 ns;
+                     fast hold +0.040 ns (flow extraction, not the sign-off's)
+   make tm2-space    build/rev2/bsm_top/final.gds (bsm_top), 42 TopMetal2 polygons,
+                     0 pairs closer than 5.0 um beside a line wider than 5.0 um over
+                     more than 50.0 um PASS
+
+``make signoff``'s own run of the top's sign-off (6 cores) was stopped as it
+began, and ``signoff run signoff/bsm_top_rev2.toml -j 12 --record`` was
+started by hand on the same build at 12:58, so that it might end in the time
+left; it had not ended when these records were written. The top's
+``--release`` run and the own checks other than ``tm2-space`` were not run
+on the changed build.
 
 Release 1.0's top GDS, streamed on this build (``make tm2-space
 RELEASE=1.0``), fails the TopMetal2 check on the pair of the finding:
