@@ -198,6 +198,13 @@ RELEASE=1.0``), fails the TopMetal2 check on the pair of the finding:
    tm2_wide_space: build/bsm_top/final.gds (bsm_top), 42 TopMetal2 polygons, 1 pairs closer
        than 5.0 um beside a line wider than 5.0 um over more than 50.0 um FAIL
 
+Release 1.0's partition GDS, streamed on this build (``make antenna-strict
+RELEASE=1.0``), fails the strict antenna deck on two nets, each to two gates
+inside an SRAM: near (83.7, 309.4) um at 70.20 from Metal1 and Metal2 and
+147.75 on Metal3 (217.94), and near (100.8, 301.2) um at 44.89 and 173.60
+(218.49), 20 items in all (Ant.b on Metal3 to TopMetal2). Which SRAM pins
+these nets reach was not traced.
+
 Bad cases (``make antenna-strict-bad tm2-space-bad``):
 
 .. code-block:: text
