@@ -200,7 +200,7 @@ RELEASE=1.0``), fails the TopMetal2 check on the pair of the finding:
 
 Release 1.0's partition GDS, streamed on this build (``make antenna-strict
 RELEASE=1.0``), fails the strict antenna deck on two nets, each to two gates
-inside an SRAM: near (83.7, 309.4) um at 70.20 from Metal1 and Metal2 and
+inside ``u_fifo.u_sram0.u_macro``: near (83.7, 309.4) um at 70.20 from Metal1 and Metal2 and
 147.75 on Metal3 (217.94), and near (100.8, 301.2) um at 44.89 and 173.60
 (218.49), 20 items in all (Ant.b on Metal3 to TopMetal2). Which SRAM pins
 these nets reach was not traced.

@@ -330,7 +330,7 @@ Releases 1.0 to 1.2 are kept as released.
 | Antenna ratio of `bsm_carrier_rev2` on the GDS, a driver or diode counted only from the metal that joins it, with the SRAMs' own metal and gates | 2.0 as signed off at 993a1ab | `u_fifo.u_sram0.u_macro/A_ADDR[7]` (net `net4958`): 235 on Metal4, against 200 | changed layout of run rev2-antenna: 0 items (`make antenna-strict`), partition signed off again |
 | `bsm_top_rev2:drc:rule/TM2.bR` at (2505.76, 1177.84) | 2.0 as signed off at 993a1ab | the two TopMetal2 collectors 4.0 um apart from 28.08 to 4983.44 um | changed layout of run rev2-antenna: 5.0 um apart (`flow/rev2/top_collectors.tcl`), 0 pairs by `make tm2-space` on its GDS; the changed top is not yet signed off |
 | `bsm_top:drc:rule/TM2.bR`, `bsm_top_eco1:drc:rule/TM2.bR`, `bsm_top_eco2:drc:rule/TM2.bR` | 1.0, 1.1, 1.2 (one top) | the two TopMetal2 supply collectors 4.0 um apart over 4955.36 um, from 28.08 to 4983.44 um, one pair at (2505.76, 1177.84), against 5.0 um beside a line wider than 5.0 um over more than 50 um: measured on release 1.0's top GDS (`make tm2-space RELEASE=1.0`, run rev2-antenna); releases 1.1 and 1.2 stream the same top with their partitions and were not measured | open: release 1.0's grid draws them so (`flow/bsm_top/grid.tcl`); release 2.0's changed layout sets them 5.0 um apart |
-| Antenna ratio on the GDS with a driver or diode counted only from the metal that joins it (`make antenna-strict`) | 1.0, 1.1, 1.2 | release 1.0's partition GDS, streamed on this build (`make antenna-strict RELEASE=1.0`, run rev2-antenna): 2 nets, each to two gates inside an SRAM near (83.7, 309.4) and (100.8, 301.2) um, at 217.94 and 218.49 from Metal3 up (20 items, Ant.b on Metal3 to TopMetal2); releases 1.1 and 1.2 not measured | open: their partitions place no diode at the SRAMs' pins |
+| Antenna ratio on the GDS with a driver or diode counted only from the metal that joins it (`make antenna-strict`) | 1.0, 1.1, 1.2 | release 1.0's partition GDS, streamed on this build (`make antenna-strict RELEASE=1.0`, run rev2-antenna): 2 nets, each to two gates inside `u_fifo.u_sram0.u_macro` near (83.7, 309.4) and (100.8, 301.2) um, at 217.94 and 218.49 from Metal3 up (20 items, Ant.b on Metal3 to TopMetal2); releases 1.1 and 1.2 not measured | open: their partitions place no diode at the SRAMs' pins |
 | The same, top level with its partitions (`make antenna-strict-top`) | 2.0 | not measured; after detailed routing check_antennas put 14 top pins within 15% of a ratio, among them `place12047/A` (net `net7189`) at 199.48 of 200 on Metal3, where a partition pin at 199.53 measured 200.28 on the GDS | open: the deck was run on the partition's GDS alone, and the top's antenna stage serves only the pins over a ratio (`flow/rev2/top_antenna.tcl`, `runs/rev2_antenna.rst`) |
 
 ## RTL freeze
