@@ -133,7 +133,9 @@ rev2-carrier: $(REV2_CARRIER)/final.gds $(REV2_ABSTRACT)/bsm_carrier.lef
 # runs at the partition only: on the top its first run took setup on the
 # placement estimate from +0.038 to -0.322 ns, and sizing-only repair left
 # -0.173 ns (receive-entry gate enables and the configuration CRC), so the
-# top's global routing starts from its clock tree as at release 1.0.
+# top's global routing starts from its clock tree as at release 1.0. After
+# the scan-enable stage each input pin within 2% of an antenna ratio gets a
+# diode of its own (flow/rev2/top_antenna_margin.tcl).
 $(REV2_TOP)/8_spare_cells.odb: $(ECO1_DIR)/bsm_top_start.ok $(bsm_top_DIR)/8_spare_cells.odb
 	@mkdir -p $(@D)
 	@cp $(bsm_top_DIR)/8_spare_cells.odb $@
@@ -146,7 +148,8 @@ REV2_TOP_STAGES := 8_collectors:8_spare_cells.odb:flow/rev2/top_collectors.tcl \
                    12_antenna:11_detail_route.odb:flow/rev2/top_antenna.tcl \
                    12_eco:12_antenna.odb:flow/rev2/top_eco.tcl \
                    12_scan_enable:12_eco.odb:flow/rev2/top_scan_enable.tcl \
-                   final:12_scan_enable.odb:flow/rev2/top_final.tcl
+                   12_antenna_margin:12_scan_enable.odb:flow/rev2/top_antenna_margin.tcl \
+                   final:12_antenna_margin.odb:flow/rev2/top_final.tcl
 
 REV2_bsm_top_EXTRA := flow/corners.tcl flow/corner_report.tcl flow/bsm_top/corner_rc.tcl flow/bsm_top/extract.tcl \
                       flow/bsm_top/join_gaps.tcl $(REV2_VIEWS) \
@@ -156,7 +159,7 @@ $(foreach stage,$(REV2_TOP_STAGES),$(eval $(call rev2_stage,bsm_top,$(word 1,$(s
 # The scan-enable stage times scan_en by the shift mode's constraints, and
 # the final stage sources release 1.0's script.
 $(REV2_TOP)/10_global_route.stamp: flow/rev2/block_diodes.tcl
-$(REV2_TOP)/12_antenna.stamp: flow/rev2/antenna_diodes.tcl
+$(REV2_TOP)/12_antenna.stamp $(REV2_TOP)/12_antenna_margin.stamp: flow/rev2/antenna_diodes.tcl
 $(REV2_TOP)/12_scan_enable.stamp: constraints/bsm_top/shift.sdc
 $(REV2_TOP)/final.stamp: flow/bsm_top/final.tcl
 $(REV2_TOP)/final.def $(REV2_TOP)/final.v $(REV2_TOP)/final.spef $(REV2_TOP)/final.sdc: $(REV2_TOP)/final.odb
