@@ -9,9 +9,9 @@
 # that the kit's deck writes so that it finds no error on two 40 um lines
 # 4.0 um apart) on the top's GDS (scripts/tm2_wide_space.py). Both read the
 # release selected by RELEASE, and each is shown failing on a bad case
-# written by tests/cases/antenna_bad and tests/cases/tm2_bad. The strict
-# antenna deck on the whole top GDS is the target antenna-strict-top,
-# outside make signoff.
+# written by tests/cases/antenna_bad and tests/cases/tm2_bad.
+# antenna-strict-top runs the same deck on the whole top GDS, the
+# partitions' cells included (about 40 minutes at 3 threads).
 GDS_CHECKS_DIR     := $(RELEASE_DIR)/reports/gds_checks
 ANTENNA_THREADS    ?= 4
 

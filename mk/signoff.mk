@@ -32,8 +32,8 @@ SIGNOFF_CARRIER_INPUTS := $(REV2_CARRIER)/final.gds $(REV2_ABSTRACT)/bsm_carrier
                           $(ECO1_DIR)/bsm_carrier_start.ok
 SIGNOFF_TOP_INPUTS     := $(REV2_TOP)/final.gds $(ECO1_TOP)/1_synth.v $(ECO1_DIR)/bsm_top_start.ok \
                           $(RELEASE_DIR)/release_bsm_carrier.status
-SIGNOFF_CHECKS         += rev2-pictures rev2-trees masks-rev2 group-latency-rev2 antenna-strict antenna-strict-bad \
-                          tm2-space tm2-space-bad
+SIGNOFF_CHECKS         += rev2-pictures rev2-trees masks-rev2 group-latency-rev2 antenna-strict antenna-strict-top \
+                          antenna-strict-bad tm2-space tm2-space-bad
 # The partition's release run ends before the top's run starts, so that it
 # never runs beside the top's DRC.
 else ifeq ($(RELEASE),1.2)
