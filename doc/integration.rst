@@ -175,7 +175,7 @@ collector from 1179.84 to 1219.84 um, 4.0 um apart over their whole length
 in releases 1.0 to 1.2 and in release 2.0 as signed off at commit 993a1ab,
 where the kit asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a
 run of more than 50 um (TM2.bR; README, Known issues). In release 2.0's
-changed layout (run rev2-antenna, whose top is not yet signed off) each
+changed layout (run rev2-antenna, signed off again) each
 collector gives up 0.5 um along the edge that faces the other, so that the
 two lie 5.0 um apart, except under its own taps and TopVia2 arrays, which
 keep the full 40 um over stretches of at most 46.635 um. The taps above are
@@ -270,9 +270,9 @@ flop and clock gate and into the partitions' ``scan_en`` pins, and bounds them
 to those 40 ns into the TAP's scan flops. Launch-off-shift, a change of
 ``scan_en`` within an at-speed cycle, is not signed off. At the top,
 ``scan_en`` reaches its loads through a buffer tree built by location on the
-routed database, in five levels of 681 buffers. In the shift mode the worst
-setup from ``scan_en`` has +23.844 ns at the slow corner (the top's sign-off
-of release 2.0, run rev2-scan-enable-onepiece, commit 993a1ab).
+routed database, in five levels of 679 buffers. In the shift mode the worst
+setup from ``scan_en`` has +23.985 ns at the slow corner (the top's sign-off
+of release 2.0's changed layout, run rev2-antenna, commit b66924f).
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 The 21 chains are listed below, with the lengths that ``make scan-shift-top``
@@ -479,11 +479,14 @@ levels' clock trees designed for power (specification, section 12). Ports,
 pins, pin order, outline and supply taps are release 1.1's at both levels
 (the sign-off's ``frozen`` check on each level), the partition's LEF is
 release 1.1's byte for byte, and no function, register name, clock gate,
-mode or SRAM place changes. The figures below come from run
-rev2-scan-enable-onepiece (commit 993a1ab, ``runs/scan_enable.rst``): the
-whole ``make signoff`` on a clean checkout with an empty build folder, with
-both levels' sign-off runs and ``make flat-timing RELEASE=2.0`` on its
-build.
+mode or SRAM place changes. The layout signed off at commit 993a1ab (run
+rev2-scan-enable-onepiece, ``runs/scan_enable.rst``) was changed against an
+antenna fault at a partition SRAM pin and the TopMetal2 collectors' spacing
+(section 4): diodes beside every pin of a hardened block at both levels, a
+diode beside each pin near an antenna ratio, the collectors 5.0 um apart.
+The figures below come from the changed layout's run rev2-antenna (commit
+b66924f, ``runs/rev2_antenna.rst``): both levels' sign-off runs, ``make
+flat-timing`` and ``make handoff`` on its build.
 
 What changes for the chip team:
 
@@ -493,20 +496,20 @@ What changes for the chip team:
   =======================================  =====================================  =====================================
   Figure                                   Release 1.1 (slow, fast)               Release 2.0 (slow, fast)
   =======================================  =====================================  =====================================
-  Insertion to the latest sink             3.315 ns, 1.470 ns                     3.541 ns, 1.507 ns
-  Earliest sink (codeword SRAM clock pin)  2.574 ns, 1.137 ns                     2.889 ns, 1.243 ns
-  Skew over every sink (limit 0.8 ns)      0.741 ns, 0.333 ns                     0.652 ns, 0.263 ns
-  Mean arrival, top's registers            3.075 ns, 1.358 ns                     3.373 ns, 1.441 ns
-  Mean arrival, partitions' registers      3.104 ns, 1.384 ns                     3.362 ns, 1.436 ns
-  Partition clock pins                     1.612 to 1.740 ns, 0.720 to 0.775 ns   1.461 to 1.476 ns, 0.657 to 0.666 ns
-  Skew inside each partition               0.240 ns, 0.097 ns                     0.305 ns, 0.113 ns
+  Insertion to the latest sink             3.315 ns, 1.470 ns                     3.528 ns, 1.496 ns
+  Earliest sink (codeword SRAM clock pin)  2.574 ns, 1.137 ns                     2.909 ns, 1.246 ns
+  Skew over every sink (limit 0.8 ns)      0.741 ns, 0.333 ns                     0.619 ns, 0.250 ns
+  Mean arrival, top's registers            3.075 ns, 1.358 ns                     3.364 ns, 1.436 ns
+  Mean arrival, partitions' registers      3.104 ns, 1.384 ns                     3.350 ns, 1.431 ns
+  Partition clock pins                     1.612 to 1.740 ns, 0.720 to 0.775 ns   1.452 to 1.460 ns, 0.653 to 0.658 ns
+  Skew inside each partition               0.240 ns, 0.097 ns                     0.308 ns, 0.112 ns
   =======================================  =====================================  =====================================
 
   Release 1.1's column is ``make flat-timing RELEASE=1.1`` on run rev2's
   build folder, whose release 1.0 and 1.1 databases match their sums.
 
   The port budgets of section 5 are counted from the block's mean register
-  arrival, which is now 0.30 ns later at slow and 0.08 ns later at fast: a
+  arrival, which is now 0.29 ns later at slow and 0.08 ns later at fast: a
   chip that balanced its own registers against release 1.1's arrival
   balances them again against these.
 * **Partition timing views.** The Liberty views are new, with the same arcs
@@ -518,13 +521,13 @@ What changes for the chip team:
   =====================  =================  ==============  ==============
   Corner                 Mean, release 1.1  Mean, 2.0       Latest, 2.0
   =====================  =================  ==============  ==============
-  ``slow_1p08V_125C``    1.4224 ns          1.8335 ns       1.9192 ns
-  ``typ_1p20V_25C``      0.9255 ns          1.1600 ns       1.2100 ns
-  ``fast_1p32V_m40C``    0.6547 ns          0.7891 ns       0.8193 ns
+  ``slow_1p08V_125C``    1.4224 ns          1.8332 ns       1.9153 ns
+  ``typ_1p20V_25C``      0.9255 ns          1.1597 ns       1.2081 ns
+  ``fast_1p32V_m40C``    0.6547 ns          0.7887 ns       0.8152 ns
   =====================  =================  ==============  ==============
 
   With the top's own ``sg13g2_buf_16`` on each partition pin, the latest
-  register is 1.985 ns after its pin at slow (budget 2.0 ns).
+  register is 1.981 ns after its pin at slow (budget 2.0 ns).
 * **Top timing views.** The top's Liberty views and SPEF are new, written as
   in section 1 on the 2.0 databases.
 * **Power.** At full load (four carriers at 256-QAM, typical corner):
@@ -532,17 +535,18 @@ What changes for the chip team:
   ===================================  ============  ============
   Level                                Release 1.1   Release 2.0
   ===================================  ============  ============
-  Partition, 256-QAM window            44.475 mW     36.866 mW
-  Top, partitions at that figure       253.329 mW    212.036 mW
+  Partition, 256-QAM window            44.475 mW     36.880 mW
+  Top, partitions at that figure       253.329 mW    212.145 mW
   ===================================  ============  ============
 
 * **Masks.** Every layer that holds cells or signal wiring is new at both
   levels; ``make masks-rev2`` lists them against release 1.1. At the
   partition: Activ, GatPoly, Cont, NWell, pSD, Metal1 to Metal5 and Via1 to
   Via4; TopVia1 and TopMetal1 (the supply straps) are release 1.1's. At the
-  top, the same layers and also TopVia1 and TopMetal1 (18.0 um2 and 3,016 um2
-  of drawn shapes differ, with TopMetal1's fill); TopVia2 and TopMetal2
-  (the top's straps, slits and pins) are release 1.1's.
+  top, the same layers and also TopVia1 and TopMetal1 (18.3 um2 and 3,232 um2
+  of drawn shapes differ, with TopMetal1's fill) and TopMetal2 (3,832 um2,
+  the collectors' facing edges, section 4); TopVia2 and TopMetal2's slits
+  and pins are release 1.1's.
 * **Test.** The scan chains keep their lengths and their ports (section
   6.1). ``scan_en`` changes only in a shift cycle, and the top's scan-enable
   tree is new (section 6.1). The partition was placed again, so the order of its flops along its
@@ -557,7 +561,7 @@ What changes for the chip team:
 ``make handoff`` writes release 2.0's views into ``build/rev2/handoff/``: the
 views of section 1, and beside each of the partition's ``.insertion`` files
 a ``.latest`` file, checked to be no earlier than the mean (49 files in
-``MANIFEST.txt`` on the build of run rev2-scan-enable-onepiece). ``make
+``MANIFEST.txt`` on the build of run rev2-antenna). ``make
 handoff RELEASE=1.1`` writes release 1.1's views into ``build/eco1/handoff/``.
-The top's Liberty views carry a clock tree latency from ``core_clk`` of
-3.378 ns slow, 2.139 ns typical and 1.459 ns fast.
+The top's Liberty views carry a late clock tree latency from ``core_clk``
+(rising) of 3.364 ns slow, 2.130 ns typical and 1.447 ns fast.

@@ -430,13 +430,13 @@ area over the core. A dash means that the run did not measure the figure.
      - 80.5% of 4990 x 1225 um (top)
      - scan_enable.rst
    * - rev2-antenna
-     - c95bcdf
+     - c95bcdf, b66924f
      - bsm_carrier_rev2, bsm_top_rev2
-     - Release 2.0 changed against two faults found on the GDS (an antenna ratio of 235 on Metal4 at an SRAM pin of the partition with a driver counted only from the metal that joins it; TM2.bR at the top): diodes at every hardened block's pins at both levels, the partition's antenna margin stage, the top's own antenna stage, the collectors 5.0 um apart; one build folder begun empty, make resumed after each fix: partition ``--record`` SIGNOFF PASS (30 checks) and ``--release`` (31), strict antenna deck 0 items on its GDS; the top built to GDS, ``make tm2-space`` 0 pairs on it (release 1.0's top: the one pair of the finding), its sign-off not ended when these records were written
-     - \+0.255 (partition)
+     - Release 2.0 changed against two faults found on the GDS (an antenna ratio of 235 on Metal4 at an SRAM pin of the partition with a driver counted only from the metal that joins it; TM2.bR at the top): diodes at every hardened block's pins at both levels, the partition's antenna margin stage (15%), the top's own antenna stage and its antenna margin stage (2%), the collectors 5.0 um apart; one build folder begun empty, make resumed after each fix: partition ``--record`` SIGNOFF PASS (30 checks) and ``--release`` (31) at c95bcdf; top ``--record`` SIGNOFF PASS (31) and ``--release`` (32) at b66924f, started by hand at 12 cores; every own check of ``make signoff`` passing by its own target; strict antenna deck 0 items on the partition's GDS and on the whole top's GDS (1 net at 200.17 before the top's margin stage); ``make tm2-space`` 0 pairs (release 1.0's top: the one pair of the finding)
+     - \+0.182 (top), +0.255 (partition)
      - 0
-     - \+0.051 (partition)
-     - \-
-     - 0 on every deck (partition); strict antenna 0 items
-     - 51.8% of the partition core
+     - \+0.040 (top), +0.051 (partition)
+     - 0
+     - 0 on every deck; strict antenna 0 items at both levels
+     - 80.6% of the top core; 51.8% of the partition core
      - rev2_antenna.rst

@@ -101,8 +101,25 @@ Changes
   three rounds. In this build: 3 diodes in the first round, none needed in
   the second, no pin over a ratio after the stage. The 14 pins within 15%
   after detailed routing (170.59 to 199.48 of 200, ``place12047/A`` the
-  highest) keep no diode of their own; the top's GDS was
-  not run through the strict deck (Known issues in the README).
+  highest) get no diode in this stage.
+* The strict deck on the whole top's GDS of that build (``make
+  antenna-strict-top``, 57 minutes at 3 threads) found one net over:
+  ``place12047/A`` (``sg13g2_buf_2``, net ``net7189``, driven by
+  ``u_datapath/_4862_`` 211 um away) at 200.17 from Metal1 to Metal3,
+  198.41 of it on Metal3 (10 items, Ant.b on Metal3 to TopMetal2), where
+  check_antennas gave 199.48. A top antenna margin stage after the
+  scan-enable stage (``flow/rev2/top_antenna_margin.tcl``,
+  ``12_antenna_margin``) gives each input pin within 2% of a ratio a diode
+  of its own, placed as in the antenna stage: five times the 0.35 to 0.38%
+  by which the two pins measured on a GDS read above check_antennas, and
+  two pins on this build (``place12047/A`` at 199.48 on Metal3 and
+  ``u_datapath/u_align.slice_data[13]`` D at 197.28 on Metal4), where 15%
+  would have taken the 14 pins that stalled the router. Its first try routed
+  the new pins alone and left 34 Metal5 spacing markers on the trunk's
+  double-width wires as read back from the database (36 markers after the
+  second pass, stopped); the stage now routes the trunk, H-tree and
+  partition clock nets again with the new pins and checks every net open
+  by extraction, as the scan-enable stage does.
 * A top stage after the copy of release 1.0's placed top
   (``flow/rev2/top_collectors.tcl``, ``8_collectors``) lets each collector
   give up 0.5 um along the edge that faces the other, so that they lie 5.0 um
@@ -118,8 +135,9 @@ Changes
   stage's script and none after it, with no TopMetal2 width under 2.0 um nor
   space or notch under 2.0 um in either (the probe read the database, not a
   GDS, and is not kept).
-* ``make signoff`` runs ``antenna-strict`` (the partition's GDS), ``tm2-space``
-  (the top's GDS) and both bad cases among the own checks.
+* ``make signoff`` runs ``antenna-strict`` (the partition's GDS),
+  ``antenna-strict-top`` (the whole top's GDS), ``tm2-space`` (the top's
+  GDS) and both bad cases among the own checks.
 
 Run rev2-antenna
 ================
@@ -132,8 +150,11 @@ their own while the stages were written (``make THREADS=10
 build/rev2/bsm_carrier/final.gds ...``), then ``make -j 3 signoff
 THREADS=10`` ran on the folder at each commit from 9da9387 to c95bcdf, each
 time stopped or failed at the top's antenna stage and started again after
-its fix; make redid only the stages whose inputs had changed. Every stage
-of the layouts below was last built from the scripts of commit c95bcdf.
+its fix; make redid only the stages whose inputs had changed. The top's
+antenna margin stage and its final stage were then built by ``make
+build/rev2/bsm_top/final.gds THREADS=10`` at commit b66924f. Every stage of
+the layouts below was last built from the scripts of commit b66924f (the
+partition's are those of c95bcdf).
 
 Partition (``bsm_carrier_rev2``)
 --------------------------------
@@ -172,22 +193,66 @@ Then:
 .. code-block:: text
 
    12_scan_enable    the scan_en tree rebuilt and routed again (router 0 violations);
-                     shift setup from scan_en +23.051 ns into the TAP's flops and
-                     +24.102 ns at u_carrier0's pin (slow), hold +0.413 ns (fast),
-                     on the stage's own extraction
+                     736 cells taken out, 679 buffers in 5 levels; shift setup from
+                     scan_en +23.051 ns into the TAP's flops and +24.102 ns at
+                     u_carrier0's pin (slow), hold +0.823 ns (fast), on the stage's
+                     own extraction
+   antenna-strict-top on that stage's GDS: 1 net over (place12047/A, 200.17), 10 items FAIL
+   12_antenna_margin 2 pins within 2% of a ratio: margin_diode_0 1.38 um from
+                     place12047/A, margin_diode_1 3.28 um from
+                     u_datapath/u_align.slice_data[13] D; 79 fill and decap cells
+                     taken out; 23 trunk, H-tree and partition clock nets routed
+                     again; router 0 violations after its 4th pass; 0 nets without
+                     wire, 0 open; after it 0 pins within 2%, 0 violations
    final report      utilization 80.6%, decap 93.4% of the free rows, 0 router markers,
-                     0 antenna violations; slow setup +0.184 ns, hold +0.129 ns;
+                     0 antenna violations; slow setup +0.182 ns, hold +0.128 ns;
                      fast hold +0.040 ns (flow extraction, not the sign-off's)
-   make tm2-space    build/rev2/bsm_top/final.gds (bsm_top), 42 TopMetal2 polygons,
-                     0 pairs closer than 5.0 um beside a line wider than 5.0 um over
-                     more than 50.0 um PASS
 
-``make signoff``'s own run of the top's sign-off (6 cores) was stopped as it
-began, and ``signoff run signoff/bsm_top_rev2.toml -j 12 --record`` was
-started by hand on the same build at 12:58, so that it might end in the time
-left; it had not ended when these records were written. The top's
-``--release`` run and the own checks other than ``tm2-space`` were not run
-on the changed build.
+Sign-off of the top's final layout, on this build, each run started by hand
+with the command of ``make signoff`` (``signoff run
+signoff/bsm_top_rev2.toml --record``, then ``--release --out
+build/release/bsm_top_rev2``) at 12 cores in place of ``make``'s 6:
+
+.. code-block:: text
+
+   signoff run --record     SIGNOFF PASS, 31 checks (16:12 to 17:27)
+   signoff run --release    SIGNOFF PASS, 32 checks (17:33 to 18:20)
+       power 212.145 mW (212.036 before the changes), clock group 10.233 mW
+       setup +0.182 ns (u_mbist.check_expect to u_mbist.fail[1]; +0.225 before)
+       hold +0.040 ns (fast; +0.041 before); 64,338 timed endpoints
+       shift: scan_en worst setup +23.985 ns at u_carrier3's pin (slow)
+       ir: VDD 0.504%, VSS 0.403% at the workload; drc 862 rules, lvs, antenna pass
+
+Each own check of ``make signoff`` was run by its own make target on the
+same build (``make NAME THREADS=3``), and each passed:
+
+.. code-block:: text
+
+   tm2-space-bad, antenna-strict-bad   fail on the bad case, pass on the good one
+   xcheck                              no unknown output after reset, both levels
+   scan-shift-carrier, scan-shift-top  4 of 4 and 21 of 21 chains
+   bist-final                          2 of 2 SRAMs alone, 13 of 13 at the top
+   check-physical                      top: utilization 80.6%, spares 186.6 um to any
+                                       kind (2 flops beyond 200 um of an unused buf, not
+                                       judged), share 1.58%, decap 93.4%
+   tm2-space                           0 pairs
+   flat-timing                         setup +0.182 ns slow, hold +0.040 ns fast, every
+                                       mode; insertion 3.528 / 1.496 ns, skew 0.619 /
+                                       0.250 ns, latest sink 1.981 ns after its partition pin
+   rev2-pictures, rev2-trees           top routed tree 10.2 mW at typical
+   masks-rev2                          top: TopMetal2 differs by 3,832 um2 (the
+                                       collectors' facing edges), TopVia2 as release 1.1
+   antenna-strict                      partition GDS 0 items (12 minutes)
+   antenna-strict-top                  whole top GDS 0 items (40 minutes at 3 threads)
+   handoff                             49 files
+   check-ir-scaled                     VDD 0.705%, VSS 0.546% at 1.25 x full load
+   group-latency-rev2                  skew over the top's sinks within 741 ps, insertion
+                                       within 5,100 ps at slow and fast
+
+The top's layout before its margin stage (the same build, commit c95bcdf)
+had passed ``--record`` (SIGNOFF PASS, 31 checks) and ``--release`` (32)
+and the same own checks but the strict deck on the whole top's GDS. ``make
+signoff`` did not run in one piece on the changed layout.
 
 Release 1.0's top GDS, streamed on this build (``make tm2-space
 RELEASE=1.0``), fails the TopMetal2 check on the pair of the finding:

@@ -102,16 +102,16 @@ bsm_top_eco2,timed_endpoints,59606
 bsm_top_eco2,wire_length_um,2.48001e+06
 bsm_top_rev2,bench_cycles,4313
 bsm_top_rev2,bench_llrs_per_cycle,32
-bsm_top_rev2,cell_area_um2,521223
+bsm_top_rev2,cell_area_um2,531714
 bsm_top_rev2,core_area_um2,6.11086e+06
 bsm_top_rev2,die_area_um2,6.28705e+06
 bsm_top_rev2,excepted_endpoints,20268
 bsm_top_rev2,exceptions,36
-bsm_top_rev2,hold_slack_ns,0.041102
+bsm_top_rev2,hold_slack_ns,0.040231
 bsm_top_rev2,max_delays_ns,60.018
 bsm_top_rev2,period_ns,7.518
-bsm_top_rev2,power_mw,212.036
-bsm_top_rev2,setup_slack_ns,0.22527
+bsm_top_rev2,power_mw,212.145
+bsm_top_rev2,setup_slack_ns,0.181848
 bsm_top_rev2,synth_cells,18752
 bsm_top_rev2,timed_endpoints,64338
-bsm_top_rev2,wire_length_um,2.4404e+06
+bsm_top_rev2,wire_length_um,2.45315e+06

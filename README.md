@@ -30,19 +30,22 @@ fail on it. Release 1.2, the power-recovery ECO, is not signed off: its
 power goals stand open in `signoff/pending`, and its top, release 1.1's,
 misses the same `scan_en` timing (Release 1.2 below). Release 2.0, release
 1.1's function rebuilt in all layers with clock trees designed for power, is
-signed off at both levels with both power goals met (partition 36.866 mW,
-top 212.036 mW, 16 to 17% below release 1.1) and is the release to use
-(Release 2.0 below). Its top's scan-enable tree was rebuilt on the routed
-database, so that the change of `scan_en` within a 40 ns shift cycle is
-timed and met at both levels (Scan enable and test mode, below); the whole
-`make signoff` passed in one piece on a clean clone of commit 993a1ab with an
-empty build folder (run rev2-scan-enable-onepiece). That layout has two
-faults of the kit's rules on its GDS that the sign-off command does not
-show: one partition net over its antenna ratio when a driver counts only
-from the metal that joins it, and the top's TopMetal2 collectors 4.0 um
-apart (TM2.bR). The layout has been changed against both (run rev2-antenna):
-the changed partition is signed off again, and the changed top is not yet
-signed off (Release 2.0 and Known issues, below).
+the release to use (Release 2.0 below). Its top's scan-enable tree was
+rebuilt on the routed database, so that the change of `scan_en` within a
+40 ns shift cycle is timed and met at both levels (Scan enable and test
+mode, below); that layout passed the whole `make signoff` in one piece on a
+clean clone of commit 993a1ab with an empty build folder (run
+rev2-scan-enable-onepiece). It had two faults of the kit's rules on its GDS
+that the sign-off command does not show: one partition net over its antenna
+ratio when a driver counts only from the metal that joins it, and the top's
+TopMetal2 collectors 4.0 um apart (TM2.bR). The layout was changed against
+both and signed off again at both levels with both power goals met
+(partition 36.880 mW, top 212.145 mW, 16 to 17% below release 1.1) and
+every own check of `make signoff` passing, on one build folder resumed after
+each fix, the top's sign-off runs started by hand (run rev2-antenna). The
+strict antenna deck passes the partition's GDS and the whole top's GDS (0
+items), and no TopMetal2 pair stands closer than 5.0 um beside a wide line
+(Release 2.0 and Known issues, below).
 
 ## Targets and results
 
@@ -203,79 +206,77 @@ floorplan, pins, grid, scan, spare and placement scripts; the top is release
 outline and supply taps are release 1.1's at both levels (the sign-off's
 `frozen` check against release 1.0's databases built in the same folder).
 
-**Release 2.0's layout changed after its sign-off, against two faults
-that the sign-off command does not show on the GDS: its changed partition
-is signed off again, and its changed top is not signed off.** The
-partition gets a diode beside every SRAM input and every gate that an SRAM
-output drives, and an antenna margin stage that gives each pin within 15% of
-a ratio a diode of its own; the top gets diodes at every pin of its SRAMs
-and partitions, its own antenna stage, and its two TopMetal2 collectors set
-5.0 um apart (run rev2-antenna, `runs/rev2_antenna.rst`; Known issues,
-below). The changed partition passed `signoff run --record` (SIGNOFF PASS, 30
-checks; 36.880 mW, setup +0.255 ns, hold +0.051 ns), its `--release` run
-(SIGNOFF PASS, 31 checks) and the strict antenna
-deck on its GDS (`make antenna-strict`: 0 items, where the first GDS of the
-SRAM diodes still had one net at 200.28 on Metal3). The changed top was
-built to GDS, and its TopMetal2 passes `make tm2-space` (0 pairs, where the
-layout before had one at (2505.76, 1177.84)); its sign-off had not ended
-when these records were written, and the own checks on the changed build
-other than the two above were not run,
-so the figures in the table below are those of the layout before the
-changes (run rev2-scan-enable-onepiece), which has the two faults.
+**Release 2.0's layout changed after its first sign-off, against two
+faults that the sign-off command does not show on the GDS, and the changed
+layout is signed off again at both levels.** The partition gets a diode
+beside every SRAM input and every gate that an SRAM output drives, and an
+antenna margin stage that gives each pin within 15% of a ratio a diode of
+its own; the top gets diodes at every pin of its SRAMs and partitions, its
+own antenna stage, an antenna margin stage that gives each pin within 2% of
+a ratio a diode of its own, and its two TopMetal2 collectors set 5.0 um
+apart (run rev2-antenna, `runs/rev2_antenna.rst`; Known issues, below). On
+one build folder, with make resumed after each fix and every stage last
+built from the scripts of commit b66924f, the changed partition passed
+`signoff run --record` (SIGNOFF PASS, 30 checks) and `--release` (31
+checks), and the changed top passed `--record` (SIGNOFF PASS, 31 checks)
+and `--release` (32 checks). The top's two runs were started by hand with
+the commands of `make signoff`, at 12 cores in place of its 6, and every
+own check of `make signoff` was run by its own make target on that build
+and passed. `make signoff` did not run in one piece on the changed layout.
+The strict antenna deck finds 0 items on the partition's GDS and on the
+whole top's GDS (`make antenna-strict`, `make antenna-strict-top`); before
+the top's margin stage it found one top-level net at 200.17 against 200.
+`make tm2-space` finds no TopMetal2 pair closer than 5.0 um beside a wide
+line (one before the change). The table gives the changed layout's figures
+(run rev2-antenna) beside those of the layout signed off at 993a1ab where
+they differ.
 
-The layout before these changes was signed off at both levels with both
-power goals met. Its top carries a scan-enable stage after its ECO
-stage (Scan enable and test mode, below). The whole `make -j 3 signoff
-THREADS=10` ran in one piece on a clean clone of commit 993a1ab with an
-empty build folder (run rev2-scan-enable-onepiece, excerpt
-`runs/rev2_scan_enable_onepiece.txt`): it rebuilt release 1.0 at both levels
-and matched its sums, built release 2.0 with the stage, gave SIGNOFF PASS in
-both levels' record and release runs, passed every own check, and ended
+The layout before these changes (run rev2-scan-enable-onepiece, excerpt
+`runs/rev2_scan_enable_onepiece.txt`) passed the whole `make -j 3 signoff
+THREADS=10` in one piece on a clean clone of commit 993a1ab with an empty
+build folder: it rebuilt release 1.0 at both levels and matched its sums,
+built release 2.0 with the scan-enable stage, gave SIGNOFF PASS in both
+levels' record and release runs, passed every own check, and ended
 "signoff: release 2.0 signed off at both levels, every own check passing,
-both release runs passing" in 3 h 13 min on this machine's 15 cores. Later
-commits change only documents and run records. The figures below are from
-that run where the row names it, and from run rev2 (commit 7ac0837, before
-the stage) where only that run measured them; the partition's layout is the
-same in both. Both levels' final netlists and DEFs are byte for byte those of
-run rev2-scan-enable, which first signed the stage off on one build folder
-resumed after each fix, and every figure of both levels in
-`runs/signoff.csv` came out the same.
+both release runs passing" in 3 h 13 min on this machine's 15 cores.
 
-| Target (specification, section 12) | Limit | Release 1.1 | Release 2.0 | Run, commit |
+| Target (specification, section 12) | Limit | Release 1.1 | Release 2.0 (changed layout) | Run, commit |
 |---|---|---|---|---|
-| Power, partition, 256-QAM window | at most 42.251 mW (5% below 1.1) | 44.475 mW | 36.866 mW (-17.1%) | 1.1: power-baseline, c81364b; 2.0: rev2-scan-enable-onepiece, `bsm_carrier_rev2 --record`, 993a1ab (the same in rev2, 7ac0837) |
-| Power, top, partitions at their windowed figure | at most 240.662 mW | 253.329 mW | 212.036 mW (-16.3%; 212.049 mW before the scan-enable stage, run rev2) | rev2-scan-enable-onepiece, `bsm_top_rev2 --record`, 993a1ab |
-| Clock power (sign-off's clock group) | none | partition 10.789 mW, top 20.865 mW | partition 4.060 mW, top 10.215 mW | rev2-scan-enable-onepiece, 993a1ab |
-| Setup, every mode, slow | at least +0.10 ns | partition +0.318, top +0.160, flat +0.143 ns | partition +0.388, top +0.225, flat +0.225 ns (top and flat +0.294 before the scan-enable stage, run rev2; the worst path, `u_mbist.check_expect` to `u_mbist.fail[1]`, moved with the clock trunk's nets, which the stage routes again) | rev2-scan-enable-onepiece sign-off runs and `make flat-timing RELEASE=2.0`, 993a1ab |
-| Hold, every mode, both corners | at least +0.020 ns | partition +0.020, top +0.036, flat +0.020 ns | partition +0.052, top +0.041, flat +0.041 ns | the same |
-| `scan_en` into every scan flop, clock gate and partition pin, shift (10 ns outside, 40 ns) | met | not timed | top +23.844 ns (sign-off, at `u_carrier2`'s pin), TAP's flops +23.124 ns of their 40 ns bound (the stage's own timing); partition +27.159 ns; before the scan-enable stage -37.608 ns | rev2-scan-enable-onepiece, 993a1ab; scan-enable-before (`runs/scan_enable.rst`) |
-| Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.541 ns slow, 1.507 ns fast | `make flat-timing RELEASE=2.0`, rev2-scan-enable-onepiece, 993a1ab |
-| Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.652 ns, 0.263 ns | the same and `make group-latency-rev2` |
-| Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.985 ns after the pin, skew 0.305 ns slow, 0.113 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.057 ns by its final report and 2.111 ns on the sign-off's parasitics (`make rev2-trees`), **57 to 111 ps over**, skew 0.293 and 0.304 ns; with the top's `sg13g2_buf_16` on that port 2.007 ns, 7 ps over | rev2, 7ac0837; probe-driver (`runs/rev2.rst`) |
-| Clock slew | sign-off's limit | pass | `electrical` passes at both levels; worst at a register 0.110 ns (partition), 0.122 ns (top) | rev2, 7ac0837; `electrical` passes again in rev2-scan-enable-onepiece, 993a1ab |
-| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.618%, VSS 0.494% (full load 36.87 and 212.0 mW, 2.0's own) | `make check-ir-scaled RELEASE=2.0`, rev2-scan-enable-onepiece, 993a1ab |
-| Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 90.3%, top 94.2% (95.0% before the scan-enable stage, which puts back fill rather than decap where its cells left room) | 1.1: `make check-physical RELEASE=1.1` on the rev2-scan-enable build; 2.0: `make check-physical`, rev2-scan-enable-onepiece, 993a1ab |
-| Spares: every flop within 200 um of an unused spare of each kind; share | 200 um; about 1.5% | partition 196.7 um (nand2), 1.38%; top 182.6 um to any kind, 205.0 um to a buf, **2 flops beyond 200 um of an unused buf**, 1.48% | partition 190.1 um (nand2), 1.59%; top 186.6 um to any kind, 204.6 um to a buf, **2 flops beyond 200 um of an unused buf** (the top's spares are release 1.0's, placed with its top), 1.62% | the same |
-| Partition utilization | about 54% | 54.0% | 51.4% (same outline, smaller clock cells and downsizing) | the same |
-| Scan shift, BIST, reset check | 21 chains, 13 SRAMs | pass | 21 of 21 chains (4 of 4 in the partition), 13 of 13 SRAMs (2 of 2 alone), `xcheck` passes | `make scan-shift-*`, `bist-final`, `xcheck` with `RELEASE=2.0`, rev2-scan-enable-onepiece, 993a1ab |
-| DRC, LVS, antenna with IHP fill | clean | clean | clean at both levels (whole sign-off runs, the top with the partitions as passing black boxes) | rev2-scan-enable-onepiece sign-off and release runs, 993a1ab |
-| Interface | release 1.1's | - | ports, pins, pin order and outline kept at both levels (`frozen`); the partition's LEF byte for byte release 1.1's; 328 top pins and 10 supply taps | rev2, 7ac0837; `frozen` again in rev2-scan-enable-onepiece, 993a1ab |
+| Power, partition, 256-QAM window | at most 42.251 mW (5% below 1.1) | 44.475 mW | 36.880 mW (-17.1%; 36.866 mW before the changes) | 1.1: power-baseline, c81364b; 2.0: rev2-antenna, `bsm_carrier_rev2 --record`, c95bcdf; before: rev2-scan-enable-onepiece, 993a1ab |
+| Power, top, partitions at their windowed figure | at most 240.662 mW | 253.329 mW | 212.145 mW (-16.3%; 212.036 mW before the changes) | rev2-antenna, `bsm_top_rev2 --record`, b66924f |
+| Clock power (sign-off's clock group) | none | partition 10.789 mW, top 20.865 mW | partition 4.059 mW, top 10.233 mW | rev2-antenna, partition c95bcdf, top b66924f |
+| Setup, every mode, slow | at least +0.10 ns | partition +0.318, top +0.160, flat +0.143 ns | partition +0.255, top +0.182, flat +0.182 ns (+0.388, +0.225 and +0.225 before the changes; the top's worst path is still `u_mbist.check_expect` to `u_mbist.fail[1]`; the partition's, `u_dsp.u_equalizer/taps_q[7]` to `g_tap[0].product_iq[17]`, was not read further) | rev2-antenna sign-off runs (partition c95bcdf, top b66924f) and `make flat-timing`, b66924f |
+| Hold, every mode, both corners | at least +0.020 ns | partition +0.020, top +0.036, flat +0.020 ns | partition +0.051, top +0.040, flat +0.040 ns | the same |
+| `scan_en` into every scan flop, clock gate and partition pin, shift (10 ns outside, 40 ns) | met | not timed | top +23.985 ns (sign-off, at `u_carrier3`'s pin), TAP's flops +23.051 ns of their 40 ns bound (the stage's own timing); partition +27.150 ns; before the scan-enable stage -37.608 ns | rev2-antenna, b66924f; scan-enable-before (`runs/scan_enable.rst`) |
+| Insertion from the corner pin | at most 5.1 ns | 3.315 ns slow, 1.470 ns fast | 3.528 ns slow, 1.496 ns fast | `make flat-timing`, rev2-antenna, b66924f |
+| Skew over every sink | at most 0.741 ns at both corners | 0.741 ns, 0.333 ns | 0.619 ns, 0.250 ns | the same and `make group-latency-rev2` |
+| Partition tree: insertion, skew | 2.0 ns, 0.35 ns | 1.561 ns after the pin, skew 0.240 ns (flat) | in the block 1.981 ns after the pin, skew 0.308 ns slow, 0.112 ns fast (flat); the partition alone, with its flow constraints' driver on the clock port: latest register 2.050 ns by its final report and 2.102 ns on the sign-off's parasitics (`make rev2-trees`), **50 to 102 ps over**, skew 0.296 and 0.307 ns; before the changes, with the top's `sg13g2_buf_16` on that port, 2.007 ns, 7 ps over (not measured on the changed layout) | rev2-antenna, b66924f; probe-driver (`runs/rev2.rst`, 7ac0837) |
+| Clock slew | sign-off's limit | pass | `electrical` passes at both levels; before the changes, worst at a register 0.110 ns (partition), 0.122 ns (top), not read on the changed layout | rev2-antenna, b66924f; rev2, 7ac0837 |
+| IR at 1.25 x full load, per rail | at most 2% | VDD 1.128%, VSS 0.880% (run closing-1.1, with the 175 mW estimate of full load); 0.701% and 0.643% with full load from the baseline runs (`make signoff-1.1` on run rev2-onepiece's build) | VDD 0.705%, VSS 0.546% (full load 36.88 and 212.1 mW, 2.0's own) | `make check-ir-scaled`, rev2-antenna, b66924f |
+| Decap in the free rows | at least half | partition 90.4%, top 94.3% | partition 89.5%, top 93.4% (the partition's antenna margin stage refills with fill only where it takes out fill and decap; 90.3% and 94.2% before the changes) | 1.1: `make check-physical RELEASE=1.1` on the rev2-scan-enable build; 2.0: `make check-physical`, rev2-antenna, b66924f |
+| Spares: every flop within 200 um of an unused spare of each kind; share | 200 um; about 1.5% | partition 196.7 um (nand2), 1.38%; top 182.6 um to any kind, 205.0 um to a buf, **2 flops beyond 200 um of an unused buf**, 1.48% | partition 190.1 um (nand2), 1.58%; top 186.6 um to any kind, 204.6 um to a buf, **2 flops beyond 200 um of an unused buf** (the top's spares are release 1.0's, placed with its top), 1.58% | the same |
+| Partition utilization | about 54% | 54.0% | 51.8% (same outline, smaller clock cells, downsizing and the diodes; 51.4% before the changes) | the same |
+| Scan shift, BIST, reset check | 21 chains, 13 SRAMs | pass | 21 of 21 chains (4 of 4 in the partition), 13 of 13 SRAMs (2 of 2 alone), `xcheck` passes | `make scan-shift-*`, `bist-final`, `xcheck`, rev2-antenna, b66924f |
+| DRC, LVS, antenna with IHP fill | clean | clean | clean at both levels (whole sign-off runs, the top with the partitions as passing black boxes); strict antenna deck on the GDS: partition 0 items, whole top 0 items; TopMetal2 beside a wide line (`make tm2-space`): 0 pairs | rev2-antenna sign-off and release runs, `make antenna-strict`, `make antenna-strict-top`, `make tm2-space`, b66924f |
+| Interface | release 1.1's | - | ports, pins, pin order and outline kept at both levels (`frozen`); the partition's LEF byte for byte release 1.1's; 328 top pins and 10 supply taps | rev2-antenna, b66924f; pin and tap counts from rev2, 7ac0837 |
 
-Both levels' sign-off (run rev2-scan-enable-onepiece): `bsm_carrier_rev2` SIGNOFF
-PASS, 30 checks, and `--release` SIGNOFF PASS, 31 checks; `bsm_top_rev2`
-SIGNOFF PASS, 31 checks, and `--release` SIGNOFF PASS, 32 checks; `make -j 3
-signoff THREADS=10` ended "signoff: release 2.0 signed off at both levels,
-every own check passing, both release runs passing". Every own check of
-`make signoff` passed on that build: flat timing in every mode at both corners, the latency table by
-group against release 1.1, scaled IR, the physical checks, scan shift, BIST,
-the reset check, the tree reports and pictures, the mask comparison and the
-hand-off views. The clock trees cost no margin that the limits need; the
-partition's insertion is within its 2.0 ns budget in the block but 57 to 111 ps
-over it when the partition is timed alone with the driver that its flow
-constraints put on the clock port, which is listed as open in
-`runs/rev2.rst`. The partition's clock network fell from 10.8 to 4.1 mW and
-the top's own from 20.9 to 10.2 mW; the rest of the saving is downsizing
-(0.6 mW at each partition) and smaller register clock loads.
+Both levels' sign-off of the changed layout (run rev2-antenna):
+`bsm_carrier_rev2` SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS,
+31 checks; `bsm_top_rev2` SIGNOFF PASS, 31 checks, and `--release` SIGNOFF
+PASS, 32 checks. Every own check of `make signoff` passed on that build:
+flat timing in every mode at both corners, the latency table by group
+against release 1.1, scaled IR, the physical checks, scan shift, BIST, the
+reset check, the tree reports and pictures, the mask comparison, the
+hand-off views, the strict antenna deck on the partition's GDS, the
+TopMetal2 check on the top's GDS and both checks' bad cases. The layout
+before the changes passed the same in one piece (run
+rev2-scan-enable-onepiece, above). The clock trees cost no margin that the
+limits need; the partition's insertion is within its 2.0 ns budget in the
+block but 50 to 102 ps over it when the partition is timed alone with the
+driver that its flow constraints put on the clock port, which is listed as
+open in `runs/rev2.rst`. The partition's clock network fell from 10.8 to
+4.1 mW and the top's own from 20.9 to 10.2 mW; the rest of the saving is
+downsizing (0.6 mW at each partition) and smaller register clock loads.
 
 ### Scan enable and test mode
 
@@ -299,12 +300,14 @@ and its repair had served the 4,737 loads by fanout alone (shift setup
 -61.09 ns, 4,671 endpoints, and `test_mode` -0.731 ns of recovery). The
 partition met both at its own 4.5 ns and needs no change. The top now has a
 scan-enable stage after its ECO stage (`flow/rev2/top_scan_enable.tcl`,
-`make` target `12_scan_enable`): it replaces the 737 cells behind the pin's
-buffer by a tree of 681 buffers built by location in five levels, with
-every other cell locked, and routes the changed nets again. Its shift-mode
-setup from `scan_en` is then +23.124 ns (TAP bound) and +24.190 ns
-(partition pin) at slow, hold +0.809 ns at fast, on the stage's own
-extraction. `make rev2-scan-enable-picture` draws the tree
+`make` target `12_scan_enable`): it replaces the cells behind the pin's
+buffer by a tree of buffers built by location in five levels, with every
+other cell locked, and routes the changed nets again. On the changed layout
+of run rev2-antenna it replaced 736 cells by 679 buffers, and its
+shift-mode setup from `scan_en` is then +23.051 ns (TAP bound) and
++24.102 ns (partition pin) at slow, hold +0.823 ns at fast, on the stage's
+own extraction (737 cells, 681 buffers, +23.124, +24.190 and +0.809 ns on
+the layout before the changes). `make rev2-scan-enable-picture` draws the tree
 (`runs/rev2_top_scan_enable.png`). At 1.0 ns at speed the tree would reach
 every `core_clk` flop with +0.362 ns but miss the TAP's one-period bound by
 0.118 ns, and `test_mode` would miss by 0.471 ns; neither is offered.
@@ -317,7 +320,7 @@ release 2.0 by default, and `RELEASE=1.2`, `1.1` or `1.0` selects another.
 | 1.0 | Signed off at its own commit with `scan_en` untimed (run closing, commit 3e420c3; again on the closing-1.1 build at 0cbb025); its sums held again on the rev2 build. Its top misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing.rst`, `runs/scan_enable.rst` |
 | 1.1 | Signed off at its own commit with `scan_en` untimed (run closing-1.1, commit 1958b73); its sums held again on the rev2 build. Its top, release 1.0's, misses the datasheet's `scan_en` timing in shift (-36.41 ns, `signoff/pending`) | `runs/closing_eco1.rst`, `runs/scan_enable.rst` |
 | 1.2 | Not signed off: power goals missed at both levels; its top, release 1.1's, misses the `scan_en` timing in shift as well | `runs/eco2.rst` |
-| 2.0 | Signed off at both levels with both power goals met, with the top's scan-enable stage and `scan_en` timed in shift, by the whole `make signoff` in one piece on a clean clone (run rev2-scan-enable-onepiece, commit 993a1ab); that layout has an antenna fault in the partition and TM2.bR at the top on its GDS. Changed against both in run rev2-antenna: the partition signed off again, the top not yet | `runs/rev2.rst`, `runs/scan_enable.rst`, `runs/rev2_antenna.rst` |
+| 2.0 | Signed off at both levels with both power goals met, with the top's scan-enable stage and `scan_en` timed in shift, by the whole `make signoff` in one piece on a clean clone (run rev2-scan-enable-onepiece, commit 993a1ab); that layout has an antenna fault in the partition and TM2.bR at the top on its GDS. Changed against both and signed off again at both levels, record and release runs passing and every own check passing, the strict antenna deck passing both levels' GDS, on one build resumed after each fix (run rev2-antenna, scripts of commit b66924f) | `runs/rev2.rst`, `runs/scan_enable.rst`, `runs/rev2_antenna.rst` |
 
 ## Known issues
 
@@ -328,10 +331,10 @@ Releases 1.0 to 1.2 are kept as released.
 | Item | Release | Figure | State |
 |---|---|---|---|
 | Antenna ratio of `bsm_carrier_rev2` on the GDS, a driver or diode counted only from the metal that joins it, with the SRAMs' own metal and gates | 2.0 as signed off at 993a1ab | `u_fifo.u_sram0.u_macro/A_ADDR[7]` (net `net4958`): 235 on Metal4, against 200 | changed layout of run rev2-antenna: 0 items (`make antenna-strict`), partition signed off again |
-| `bsm_top_rev2:drc:rule/TM2.bR` at (2505.76, 1177.84) | 2.0 as signed off at 993a1ab | the two TopMetal2 collectors 4.0 um apart from 28.08 to 4983.44 um | changed layout of run rev2-antenna: 5.0 um apart (`flow/rev2/top_collectors.tcl`), 0 pairs by `make tm2-space` on its GDS; the changed top is not yet signed off |
+| `bsm_top_rev2:drc:rule/TM2.bR` at (2505.76, 1177.84) | 2.0 as signed off at 993a1ab | the two TopMetal2 collectors 4.0 um apart from 28.08 to 4983.44 um | changed layout of run rev2-antenna: 5.0 um apart (`flow/rev2/top_collectors.tcl`), 0 pairs by `make tm2-space` on its GDS; the changed top signed off again |
 | `bsm_top:drc:rule/TM2.bR`, `bsm_top_eco1:drc:rule/TM2.bR`, `bsm_top_eco2:drc:rule/TM2.bR` | 1.0, 1.1, 1.2 (one top) | the two TopMetal2 supply collectors 4.0 um apart over 4955.36 um, from 28.08 to 4983.44 um, one pair at (2505.76, 1177.84), against 5.0 um beside a line wider than 5.0 um over more than 50 um: measured on release 1.0's top GDS (`make tm2-space RELEASE=1.0`, run rev2-antenna); releases 1.1 and 1.2 stream the same top with their partitions and were not measured | open: release 1.0's grid draws them so (`flow/bsm_top/grid.tcl`); release 2.0's changed layout sets them 5.0 um apart |
 | Antenna ratio on the GDS with a driver or diode counted only from the metal that joins it (`make antenna-strict`) | 1.0, 1.1, 1.2 | release 1.0's partition GDS, streamed on this build (`make antenna-strict RELEASE=1.0`, run rev2-antenna): 2 nets, each to two gates inside `u_fifo.u_sram0.u_macro` near (83.7, 309.4) and (100.8, 301.2) um, at 217.94 and 218.49 from Metal3 up (20 items, Ant.b on Metal3 to TopMetal2); releases 1.1 and 1.2 not measured | open: their partitions place no diode at the SRAMs' pins |
-| The same, top level with its partitions (`make antenna-strict-top`) | 2.0 | not measured; after detailed routing check_antennas put 14 top pins within 15% of a ratio, among them `place12047/A` (net `net7189`) at 199.48 of 200 on Metal3, where a partition pin at 199.53 measured 200.28 on the GDS | open: the deck was run on the partition's GDS alone, and the top's antenna stage serves only the pins over a ratio (`flow/rev2/top_antenna.tcl`, `runs/rev2_antenna.rst`) |
+| The same, whole top GDS with its partitions (`make antenna-strict-top`: Ant.b on Metal3 to TopMetal2) | 2.0, first build of the changed layout | 1 net, 10 items: `place12047/A` (`sg13g2_buf_2`, net `net7189`, driven by `u_datapath/_4862_` 211 um away) at 200.17 from Metal1 to Metal3 (198.41 of it on Metal3), against 200, where check_antennas put the same pin at 199.48; no other net over (run rev2-antenna) | changed layout with the top's antenna margin stage (`flow/rev2/top_antenna_margin.tcl`, a diode beside each pin within 2% of a ratio): 0 items, signed off again |
 
 ## RTL freeze
 
@@ -367,7 +370,7 @@ OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 | `make check-physical`, `make check-ir-scaled`, `make check-physical-bad` | Utilization, spare-cell reach and share, decap share of each routed level; IR drop of both levels at 1.25 times full load; each shown failing on a bad input |
 | `make bist-final`, `make bist-final-bad` | Memory BIST simulated on the final netlists: the top's five SRAMs and the partitions' eight started through the TAP, and the partition's two alone; and the check shown failing on netlists with one SRAM's BIST enable tied low |
 | `make handoff`, `make handoff-bad` | Hand-off views for chip integration of the release to use: `build/rev2/handoff/` (release 2.0; `RELEASE=1.1` for `build/eco1/handoff/`, `RELEASE=1.2` for `build/eco2/handoff/`, `RELEASE=1.0` for `build/handoff/`) (GDS, netlists, partition abstract with mean insertion and, for 2.0, latest register latency, top abstract, SPEF per corner, SDC per mode, pin and tap tables, spare-cell map, manifest); and each view's check shown failing on a spoiled input |
-| `make antenna-strict`, `make antenna-strict-top`, `make antenna-strict-bad` | The kit's antenna deck with a driver or diode counted only from the metal that joins it, on the partition's GDS with the metal and gates inside its SRAMs (`scripts/antenna_strict.py`, about 15 minutes), or on the whole top GDS (outside `make signoff`); and the check shown failing on a gate under a 144 um2 Metal2 plate and passing with a diode on it (`tests/cases/antenna_bad`) |
+| `make antenna-strict`, `make antenna-strict-top`, `make antenna-strict-bad` | The kit's antenna deck with a driver or diode counted only from the metal that joins it, on the partition's GDS with the metal and gates inside its SRAMs (`scripts/antenna_strict.py`, about 15 minutes), or on the whole top GDS, its partitions included (about 40 minutes); and the check shown failing on a gate under a 144 um2 Metal2 plate and passing with a diode on it (`tests/cases/antenna_bad`) |
 | `make tm2-space`, `make tm2-space-bad` | TopMetal2 space beside a line wider than 5.0 um over more than 50 um (TM2.bR) on the top's GDS (`scripts/tm2_wide_space.py`), which the kit's deck does not find on two 40 um lines 4.0 um apart; and the check shown failing on such lines and passing at 5.0 um (`tests/cases/tm2_bad`) |
 | `make top-overview` | The overview picture of the routed top, without fill and decap |
 | `make check-floorplan-bad-top`, `make top-diode-estimate` | The floorplan check shown failing on a spoiled placed top (outside CI); the antenna estimate of the nets at the partitions' pins from the top's global route |
